@@ -444,16 +444,17 @@ writes.
 Views
 -----
 
-``make views`` writes the hand-off views of the final database into ``build/drr/handoff/``, and
-``make signoff`` writes them before it runs sign-off. Each Liberty view is written in an OpenROAD
-session that loads its corner alone, because with several corners loaded every view would take
-the slow corner's clock-to-output.
+``make views`` writes the hand-off views of the base revision's final database into
+``build/drr/handoff/``, and ``make eco-views`` those of the ECO revision's last round into
+``build/drr_eco/handoff/``; ``make signoff`` writes both. Each Liberty view and each SPEF is written
+in an OpenROAD session that loads its corner alone, because with several corners loaded the fast
+view would take the slow corner's clock-to-output and hide hold misses at the top.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file under ``build/drr/handoff/``
+     - file under ``handoff/``
      - contents
    * - GDS
      - ``drr_top.gds``
@@ -463,23 +464,21 @@ the slow corner's clock-to-output.
      - abstract with the pins above and the met5 supply straps
    * - Liberty
      - ``drr_top_ss_100C_1v60.lib``, ``drr_top_tt_025C_1v80.lib``, ``drr_top_ff_n40C_1v95.lib``
-     - one per corner, from the functional SDC
+     - one per corner, from the functional SDC without its driving cells
    * - netlist
      - ``drr_top.v``
      - with the scan chains, without supply pins
    * - SPEF
-     - ``drr_top.spef``
-     - typical corner only
+     - ``drr_top_ss_100C_1v60.spef``, ``drr_top_tt_025C_1v80.spef``, ``drr_top_ff_n40C_1v95.spef``
+     - OpenROAD's extraction, one per corner
    * - SDC
-     - ``drr_top.sdc``
-     - functional mode only
+     - ``drr_top_func.sdc``, ``drr_top_shift.sdc``
+     - one per mode, as OpenROAD writes the mode after reading the project's constraints
 
-The sign-off run of ``make signoff`` extracts the layout again for each corner, and its files
-complete the set. ``build/signoff/drr/parasitics/`` holds ``ss_100C_1v60.spef``,
-``tt_025C_1v80.spef`` and ``ff_n40C_1v95.spef``, which are the parasitics that sign-off timed,
-and ``build/signoff/drr/layout/final.pg.v`` is the netlist with supply pins. For shift mode
-there is no written SDC. Its source is ``flow/constraints/drr_shift.sdc`` with the port and
-crossing files that it reads, and these need the sign-off command's SDC procedures.
+The sign-off run extracts the layout again for each corner, and its files complete the set.
+``build/signoff/drr/parasitics/`` holds ``ss_100C_1v60.spef``, ``tt_025C_1v80.spef`` and
+``ff_n40C_1v95.spef``, which are the parasitics that sign-off timed, and
+``build/signoff/drr/layout/final.pg.v`` is the netlist with supply pins.
 
 The written SDC sets its port delays against the clock pins of the block's own port registers,
 so it serves timing of the block's netlist with its SPEF. A chip timed with the Liberty views
@@ -487,13 +486,12 @@ needs its own constraints at the block's pins.
 
 Note the following before using the views:
 
-- The SDC sets a buf_4 driver on every input, the clock pins included, and the Liberty views are
-  written with it. OpenROAD's timing model counts a clock pin's driving cell into every arc, so
-  each arc carries that buffer's delay. We have not measured how much.
-- R7 wrote every file above for the base revision at 12.5 ns, from a database that failed
-  sign-off. They are not a release.
-- The ECO has not started. There is no 12.0 ns database, and make has no rule yet that writes
-  its views.
+- The project's SDC sets a buf_4 driver on every input, the clock pins included. OpenROAD's timing
+  model counts an input's driving cell into each of its arcs, so the Liberty views are written
+  with set_driving_cell left out. On run R7's database at ff that made core_clk's clock-tree
+  arcs 22 ps shorter (0.946 ns for 0.968 ns, maximum rise). The SDC views keep the driver.
+- No routed database of the current RTL has passed sign-off, so no view set is a release; the
+  README's Status section names the database that the views were last written from.
 - No check compares the Liberty views with the layout's own timing, and the views have not been
   read into a chip-level flow.
 

@@ -93,7 +93,11 @@ puts "repair: [expr {[llength [$block getInsts]] - [dict size $before]}] cells a
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_$corner.rpt
 
 # ROUTES AND ANTENNAS
-detailed_route_retried $report_dir/repair_${corner}_drc.rpt
+# Only the nets that lost their wires are routed, with every other net held as fixed wiring: a
+# plain detailed_route on a routed block rips up and routes every net again, which takes hours.
+if {[dict size $touched] > 0} {
+  detailed_route_retried $report_dir/repair_${corner}_drc.rpt [dict keys $touched]
+}
 set antennas [repair_routed_antennas $report_dir/repair_${corner}_drc.rpt $report_dir/repair_${corner}_antennas.txt 4]
 
 # REPORTS
