@@ -124,3 +124,67 @@ proc balance_leaves {clock target goal legalize} {
     }
   }
 }
+
+# Registers whose clock pin matches the pattern are clocked later than the rest by about offset
+# at the slow corner. Their pins are put behind a clkbuf_16 of their own where they share a leaf
+# with other registers, and clkbuf_2 stages then go ahead of their leaves' drivers, in rounds,
+# until their mean lies within half a stage of the offset.
+proc delay_registers {clock pattern offset} {
+  set step 0.20
+  for {set round 1} {$round <= 4} {incr round} {
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    estimate_parasitics -placement
+    set late {}
+    set rest {}
+    set shared {}
+    set leaves {}
+    dict for {net range} [leaf_ranges $clock] {
+      set pins [lindex $range 2]
+      set matching [lmap pin $pins {expr {[regexp $pattern [get_full_name $pin]] ? $pin : [continue]}}]
+      if {![llength $matching]} continue
+      set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+      if {[llength $loads] > [llength $matching]} {
+        dict set shared $net $matching
+      } else {
+        lappend leaves $net
+      }
+    }
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+      set arrival [expr {[dict get $corners $::slow_corner] * 1e9}]
+      if {[regexp $pattern [get_full_name $pin]]} {
+        lappend late $arrival
+      } else {
+        lappend rest $arrival
+      }
+    }
+    if {![llength $late]} {
+      error "cts: no $clock register matches $pattern"
+    }
+    set late_mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+    set rest_mean [expr {[tcl::mathop::+ {*}$rest] / [llength $rest]}]
+    set missing [expr {$offset - ($late_mean - $rest_mean)}]
+    puts [format "cts: delay round %d, %d registers of %s %.3f ns after the rest's mean at the slow corner, %d shared leaves, %d own leaves, %.3f ns to go" \
+      $round [llength $late] $pattern [expr {$late_mean - $rest_mean}] [dict size $shared] [llength $leaves] $missing]
+    if {[dict size $shared]} {
+      dict for {net pins} $shared {
+        delay_ahead $net $pins sky130_fd_sc_hd__clkbuf_16
+      }
+      set last_stages 0
+      continue
+    }
+    if {[info exists last_missing] && $last_stages > 0} {
+      set step [expr {max(0.05, ($last_missing - $missing) / $last_stages)}]
+    }
+    if {$missing < $step / 2 || $round == 4} break
+    set stages [expr {max(1, int($missing / $step + 0.5))}]
+    set last_missing $missing
+    set last_stages $stages
+    foreach net $leaves {
+      set input [leaf_input $net]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        delay_ahead [get_full_name [get_nets -of_objects $input]] [list $input] sky130_fd_sc_hd__clkbuf_2
+      }
+    }
+  }
+}
