@@ -189,12 +189,6 @@ met3 and met4.
   loaded OpenSTA gives axi_clk the slow corner's latency up to its divider at the fast corner too.
 - core_clk's leaves are balanced last. Where its mean is still short of axi_clk's, the end of the
   window is raised by the difference, so that the two means meet at the slow corner.
-- The merge table's registers (``u_merger.g_entry``) are then clocked about 0.30 ns after the rest
-  of core_clk at ss. The loop's second cycle, from the ingress window registers to the table's
-  data enables, was the worst path at global route (R10, -0.224 ns), while every path that the
-  table launches had more than 0.4 ns to spare. Where they share a leaf with other registers,
-  their pins first go behind a clkbuf_16 of their own. clkbuf_2 stages then go ahead of their
-  leaves until the group's mean lies within half a stage of the offset.
 
 The targets hold on extracted wires at every corner, and the clock check fails on the final
 database when a clock's skew exceeds its target.
@@ -204,10 +198,8 @@ database when a clock's skew exceeds its target.
 
    * - figure
      - target
-   * - skew of every clock, every corner, with core_clk's table registers as a group of their own
+   * - skew of every clock, every corner
      - at most 0.50 ns
-   * - table registers' mean arrival after the rest of core_clk's, every corner
-     - 0 to 0.425 ns (0.30 ns at ss)
    * - core_clk mean insertion delay at ss
      - at most 5.0 ns
    * - axi_clk mean arrival against core_clk's at ss
@@ -224,11 +216,6 @@ window of 0.5 ns about the mean. The 5% derates cost about a tenth of the insert
 launch and capture do not share. With 0.4 ns allowed for them and about 1 ns of trunk shared by
 every register (the root and the run to the centre of the die), the mean insertion delay at ss
 stays at most 5.0 ns.
-
-The table's late clock costs the paths that the table launches its offset, and the hold of the
-paths that it captures. Those are the window registers' compare, which is long, and the scan hops
-into the table, which the hold repair pads. The upper bound of its offset is the target and a
-quarter of the skew limit.
 
 Budgets
 -------

@@ -301,10 +301,6 @@ puts [format "cts: %d delay buffers repeated on the divided clock's leaves, late
 # is set below the latest register of either clock and raised until core_clk's mean meets axi_clk's.
 balance_leaves core_clk $latest $divided_mean 1
 
-# USEFUL SKEW
-source flow/useful_skew.tcl
-delay_registers core_clk $late_registers $late_offset
-
 # TIMING REPAIR
 # The port budgets count from the registers' mean clock arrival, so the mode's constraints are
 # read again now that the tree is there.

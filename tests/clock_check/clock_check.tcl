@@ -8,7 +8,6 @@ if {![file exists $database]} {
 source flow/setup.tcl
 read_db $database
 source flow/lib/flow.tcl
-source flow/useful_skew.tcl
 source /opt/signoff/sdc.tcl
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
@@ -38,10 +37,7 @@ if {$routed} {
 }
 
 # INSERTION DELAY AND SKEW
-# Skew of every clock at every corner. The table's registers are clocked late on purpose (the
-# flow's late_registers and late_offset), so on core_clk they form a group of their own: each
-# group's skew is judged alone, and the table's mean must lie after the rest's mean by no more
-# than the offset and a quarter of the skew limit.
+# Skew of every clock at every corner
 set skew_limit 0.50
 set failures 0
 set clocks [::clock_arrival::latencies [::clock_arrival::macros]]
@@ -49,45 +45,16 @@ if {[dict size $clocks] == 0} {
   puts "FAIL  $mode: no clock reaches a register"
   incr failures
 }
-
-proc arrival_summary {values} {
-  set values [lsort -real $values]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  return [list [lindex $values 0] [lindex $values end] $mean [expr {[lindex $values end] - [lindex $values 0]}] [llength $values]]
-}
-
 dict for {clock pins} $clocks {
   foreach corner $corners {
-    set groups [dict create registers {} late {}]
-    foreach {pin times} $pins {
-      set group [expr {$clock eq "core_clk" && [regexp $late_registers [get_full_name $pin]] ? "late" : "registers"}]
-      dict lappend groups $group [expr {[dict get $times $corner] * 1e9}]
-    }
-    if {$clock eq "core_clk" && ![llength [dict get $groups late]]} {
-      puts "FAIL  $mode: no core_clk register matches $late_registers"
+    set values [lsort -real [lmap {pin times} $pins {expr {[dict get $times $corner] * 1e9}}]]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set skew [expr {[lindex $values end] - [lindex $values 0]}]
+    puts [format "%s %s %s insertion delay %.3f to %.3f ns, mean %.3f ns, skew %.3f ns (%d registers)" \
+      $mode $clock $corner [lindex $values 0] [lindex $values end] $mean $skew [llength $values]]
+    if {$skew > $skew_limit} {
+      puts [format "FAIL  %s %s %s: skew %.3f ns, at most %.2f ns" $mode $clock $corner $skew $skew_limit]
       incr failures
-    }
-    set means {}
-    dict for {group values} $groups {
-      if {![llength $values]} continue
-      lassign [arrival_summary $values] low high mean skew count
-      dict set means $group $mean
-      set name [expr {$group eq "late" ? "$clock table" : $clock}]
-      puts [format "%s %s %s insertion delay %.3f to %.3f ns, mean %.3f ns, skew %.3f ns (%d registers)" \
-        $mode $name $corner $low $high $mean $skew $count]
-      if {$skew > $skew_limit} {
-        puts [format "FAIL  %s %s %s: skew %.3f ns, at most %.2f ns" $mode $name $corner $skew $skew_limit]
-        incr failures
-      }
-    }
-    if {[dict exists $means late]} {
-      set offset [expr {[dict get $means late] - [dict get $means registers]}]
-      set most [expr {$late_offset + $skew_limit / 4}]
-      puts [format "%s %s %s table mean %.3f ns after the rest's" $mode $clock $corner $offset]
-      if {$offset < 0 || $offset > $most} {
-        puts [format "FAIL  %s %s %s: table mean %.3f ns after the rest's, between 0 and %.3f ns" $mode $clock $corner $offset $most]
-        incr failures
-      }
     }
   }
 }
