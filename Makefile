@@ -383,6 +383,22 @@ test:
 
 test-source:
 	signoff run signoff/drr.toml -j $(NUM_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/drr.ci
+	$(MAKE) pins-check
+	! $(MAKE) pins-check PINS=tests/cases/floorplan_pins_swapped.pins
+
+# PIN ORDER
+# The committed pin file must be what its generator makes from the top's port list.
+PINS ?= flow/drr.pins
+
+.PHONY: pins pins-check
+pins:
+	tclsh flow/make_pins.tcl rtl/drr_top.sv flow/drr.pins
+
+pins-check:
+	@mkdir -p $(REPORTS)
+	tclsh flow/make_pins.tcl rtl/drr_top.sv $(REPORTS)/drr.pins
+	@if cmp -s $(REPORTS)/drr.pins $(PINS); then echo "pins-check: $(PINS) matches its generator"; \
+	else diff $(REPORTS)/drr.pins $(PINS) | head -5; echo "pins-check: $(PINS) differs from what flow/make_pins.tcl writes" >&2; exit 1; fi
 
 test-flow:
 	$(MAKE) ci-flow

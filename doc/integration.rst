@@ -18,9 +18,8 @@ Pins
 Every signal pin is placed from the pin order file ``flow/drr.pins``. The floorplan stage reads
 it and stops on any port of ``drr_top`` that has no line in it. The file is generated from the
 port list of ``rtl/drr_top.sv`` by ``flow/make_pins.tcl`` and committed with it, and its first
-line says so. After a port change it is made again with::
-
-   flow/make_pins.tcl rtl/drr_top.sv flow/drr.pins
+line says so. After a port change it is made again with ``make pins``, and ``make pins-check``,
+which CI runs, fails when the committed file differs from what the generator writes.
 
 Each line gives the edge, the layer, the group's centre, the group and the pin. The pins of a
 group are placed in file order about the group's centre, from north to south on the west and

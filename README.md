@@ -156,6 +156,7 @@ the sky130hd platform files of OpenROAD-flow-scripts in `$FLOW_HOME`, and the si
 | `make picture` | `runs/layout.png` from the final database |
 | `make picture-merger` | the merge loop's and the page index's registers over the macros, from the placed database |
 | `make equivalence` | the formal checks of surviving mutants under `tests/equivalence` |
+| `make pins`, `make pins-check` | writes the pin order file from the top's port list; checks that the committed one matches (run by `make test`) |
 | `make random-start` | the resets run from all ones and from random register and SRAM values, for a few seeds |
 
 `build/` holds every generated file and is not committed. `WINDOW_ENTRIES` (default 8) and
