@@ -39,8 +39,12 @@ if {![grt::have_routes]} {
 # The nets that the diodes load are repaired for slew after detailed routing, on extracted
 # wires. Repaired here, with an incremental route after the diodes, the route ended with
 # overflow (GRT-0116, run G8).
+# Jumpers are left out. With them, the incremental route after the first diodes stopped with
+# GRT-0183 (heap underflow in 3D maze routing) on a scan-enable net in run R11, and on a clock net
+# with a ratio margin of 20. Diodes alone ended with 101 nets over the ratio, against 94 with
+# jumpers in R10.
 source flow/route_layers.tcl
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only
 check_placement -verbose
 global_connect
 
