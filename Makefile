@@ -47,7 +47,7 @@ SRAM_LIBS := $(SRAM_CELLS:%=$(VIEWS_DIR)/%.lib)
 FLOW_LIB := flow/setup.tcl flow/lib/platform.tcl flow/lib/flow.tcl flow/lib/checks.tcl flow/lib/stage.tcl
 SDC_FILES := flow/constraints/drr_func.sdc flow/constraints/drr_shift.sdc flow/constraints/drr_ports.sdc flow/constraints/drr_crossings.sdc
 
-.PHONY: all synth synth-units floorplan global-place place cts global-route route repair final views picture ci-flow early signoff picture-merger test check-floorplan check-floorplan-bad eco-set test-source test-flow clean
+.PHONY: drc-map all synth synth-units floorplan global-place place cts global-route route repair final views picture ci-flow early signoff picture-merger test check-floorplan check-floorplan-bad eco-set test-source test-flow clean
 all: place
 
 # CONTENT STAMPS
@@ -320,6 +320,16 @@ endef
 $(eval $(call handoff_views,$(HANDOFF),$(BUILD)/final.odb,$(BUILD)/final.v,$(BUILD)/final.gds,$(PERIOD),$(LOGS)))
 
 views: $(call handoff_files,$(HANDOFF))
+
+# DRC MAP
+# Detailed-routing markers binned over the die, from a database and the report of a
+# detailed_route run on it.
+DRC_DB ?= $(BUILD)/4_1_global_route.odb
+DRC_REPORT ?= $(REPORTS)/route_drc.rpt
+DRC_PNG ?= runs/drc_map.png
+
+drc-map: $(DRC_DB) $(DRC_REPORT) flow/drc_map.tcl
+	DRC_DB=$(DRC_DB) DRC_REPORT=$(DRC_REPORT) DRC_PNG=$(DRC_PNG) $(OPENROAD) flow/drc_map.tcl
 
 # LAYOUT PICTURE
 # runs/layout.png is made here from the final database, or from PICTURE_DB.
