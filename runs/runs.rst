@@ -232,3 +232,47 @@ not reach that figure.
      - 0 router violations (22 buffers); 81,499 after round 1's first iteration
      - 22 and 1,467 instances touched
      - ``e2_eco_routing.rst``
+   * - U1
+     - c9639ee (R8's placement), flow a54cd68
+     - clock tree with the table's registers 0.29 ns late, global route with hold by corner
+     - -0.311 (global route, propagated); 563 endpoints after the hold sessions
+     - -33.7
+     - -
+     - +0.098 (ff alone)
+     - 0
+     - -
+     - 68,034
+     - ``u1_table_late_clock.rst``
+   * - R11
+     - c9639ee, main 82dda1c to a803ebe from a clean clone
+     - detailed route stopped in its third iteration (127,100 violations)
+     - -0.516 (global route, propagated)
+     - -73.5
+     - 559 at placement
+     - +0.090 (ff alone), +0.228 (ss alone)
+     - 0
+     - -
+     - 68,034
+     - ``r11_clean_run.rst``
+   * - R12
+     - c9639ee, R10's global-route database, route stage of db38d70
+     - detailed route stopped in its tenth iteration (9,913 violations)
+     - -0.224 (R10's global route)
+     - -7.4
+     - -
+     - -
+     - 0
+     - 9,913 (not converged)
+     - 68,034
+     - ``r12_route_r10.rst``
+   * - L1
+     - c9639ee, R10's tree database
+     - global route alone with adjustments 0.45, 0.35, 0.1, 0
+     - -4.591 (before repair, slow corner alone)
+     - -
+     - -
+     - -
+     - 7,001
+     - -
+     - 68,034
+     - ``l1_layer_adjustments.rst``
