@@ -9,7 +9,7 @@ fail() {
 trap 'fail "line $LINENO stopped on: $BASH_COMMAND"' ERR
 
 check=${1:-}
-[ -n "$check" ] || fail "no check named (checks: axi_read_valid, fifo_read_reset, fifo_read_reset_walk)"
+[ -n "$check" ] || fail "no check named (checks: axi_read_valid, cursor_ring, cursor_ring_search, fifo_read_reset, fifo_read_reset_walk, queue_memory, queue_memory_bound)"
 shift
 work=
 case_patch=
@@ -27,15 +27,47 @@ done
 # patch that makes the mutant. A case patch replaces the mutant, and must be refused.
 multiclock=off
 parameters=
+cut=
+environment=
+shared_exposed=
+shared_inputs=
 more_tops=
 exposed=
 prover=pdr
-seconds=600
+seconds=${EQUIVALENCE_SECONDS:-600}
 case $check in
   axi_read_valid)
     module=drr_axi_slave
     sources="rtl/drr_axi_slave.sv"
     mutant=tests/cases/mutant_axi_read_valid.patch ;;
+  queue_memory | queue_memory_bound)
+    module=drr_request_queue
+    sources="rtl/drr_pkg.sv rtl/drr_request_queue.sv rtl/drr_sram_256x32.sv rtl/drr_clock_gate.sv"
+    mutant=tests/cases/mutant_queue_memory_select.patch
+    exposed="w:g_group*.write_pointer w:g_group*.read_pointer"
+    if [ $check = queue_memory_bound ]; then
+      exposed="$exposed w:g_group*.in_flight w:g_group*.read_pending w:g_group*.read_buffer w:g_group*.capture_valid w:g_group*.capture_buffer"
+      cut="w:g_group*.capture_clk w:g_group*.g_buffer*.head_clk"
+      prover="orpos; bmc3 -F 8; ind -F 8"
+    fi
+    if [ $check = queue_memory ]; then
+      shared_exposed=$(for pin in csb0 web0 wmask0 addr0 din0 csb1 addr1; do printf 'w:g_group*.u_memory.u_macro.%s ' $pin; done)
+      shared_inputs="w:g_group*.u_memory.u_macro.dout1"
+      prover="scorr; orpos; bmc3 -F 8; ind -F 8"
+      multiclock=on
+    fi ;;
+  cursor_ring | cursor_ring_search)
+    module=drr_issue_group
+    sources="rtl/drr_pkg.sv rtl/drr_issue_group.sv rtl/drr_slot_search.sv rtl/drr_ring_range.sv"
+    mutant=tests/cases/mutant_cursor_ring_step.patch
+    parameters="-G WINDOW_ENTRIES=2"
+    more_tops="drr_slot_search drr_ring_range"
+    environment=tests/equivalence/issue_group_environment.sv
+    if [ $check = cursor_ring_search ]; then
+      exposed=$(for wire in scan_valid scan_buffer scan_fresh scan_row cursor_ring_now history_first cursor_far scan_end_ring search_enable in_range found_slot finish read_pick read_buffer; do printf 'w:%s ' $wire; done)
+    else
+      shared_exposed="w:search_enable w:in_range w:found_slot"
+    fi ;;
   fifo_read_reset | fifo_read_reset_walk)
     module=drr_async_fifo
     sources="rtl/drr_async_fifo.sv rtl/drr_sync.sv rtl/drr_reset_sync.sv rtl/drr_clock_gate.sv"
@@ -58,7 +90,7 @@ work=${work:-build/own_checks/equivalence_$check${case_patch:+_$(basename $case_
 for tool in yosys sby yosys-abc patch timeout; do
   command -v $tool > /dev/null || fail "$tool is not installed"
 done
-for file in $sources $harness $patch_file tests/equivalence/formal_cells.sv; do
+for file in $sources $harness $environment $patch_file tests/equivalence/formal_cells.sv; do
   [ -s $file ] || fail "$file is missing or empty"
 done
 rm -rf $work
@@ -66,13 +98,26 @@ mkdir -p $work/variant
 start=$SECONDS
 
 # VARIANT
-# The patched module is renamed, so that both copies can stand in one design.
-cp --parents $sources $work/variant
+# The checked module and every module of a file that the patch changed are renamed, and so are
+# their instances in the variant, so that both copies can stand in one design. A case patch may
+# also weaken a rule of the harness, which is read from the patched copy.
+cp --parents $sources $harness $environment $work/variant
 patch --batch --forward -p1 -d $work/variant < $patch_file > $work/patch.log 2>&1 ||
   fail "$patch_file does not apply, see $work/patch.log"
 module_file=$(grep -l "^module $module\b" $sources) || fail "no file of $sources holds $module"
-sed "s/^module $module\b/module ${module}_variant/" $work/variant/$module_file > $work/${module}_variant.sv
-grep -q "^module ${module}_variant\b" $work/${module}_variant.sv || fail "could not rename $module in the variant"
+variant_files=$module_file
+for file in $sources; do
+  cmp -s $file $work/variant/$file || variant_files="$variant_files $file"
+done
+variant_files=$(printf '%s\n' $variant_files | sort -u)
+renamed=$(cd $work/variant && sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $variant_files)
+rename=$(for name in $renamed; do printf 's/\\<%s\\>/%s_variant/g;' $name $name; done)
+variant_sources=
+for file in $variant_files; do
+  sed "$rename" $work/variant/$file > $work/$(basename $file .sv)_variant.sv
+  variant_sources="$variant_sources $work/$(basename $file .sv)_variant.sv"
+done
+grep -q "^module ${module}_variant\b" $variant_sources || fail "could not rename $module in the variant"
 
 # MODEL
 # The RTL is elaborated by read_slang and the harness by Yosys's own reader, which has the
@@ -91,17 +136,25 @@ tops=$(for top in $module ${module}_variant $more_tops; do printf -- '--top %s '
   echo "abc bmc3"
   echo
   echo "[script]"
-  echo "read_slang --ignore-assertions $parameters $tops$(for file in $files; do printf '%s ' $(basename $file); done)${module}_variant.sv"
+  echo "read_slang --ignore-assertions $parameters $tops$(for file in $files $variant_sources; do printf '%s ' $(basename $file); done)"
   [ -z "$exposed" ] || echo "expose $(for wire in $exposed; do printf '%s_variant/%s ' $module $wire; done)"
-  echo "read_verilog -formal -sv $(basename $harness)"
+  [ -z "$cut" ] || echo "expose -input $(for wire in $cut; do printf '%s_variant/%s ' $module $wire; done)"
+  [ -z "$shared_exposed" ] || echo "expose $(for wire in $shared_exposed; do printf '%s/%s %s_variant/%s ' $module $wire $module $wire; done)"
+  [ -z "$shared_inputs" ] || echo "expose -input $(for wire in $shared_inputs; do printf '%s/%s %s_variant/%s ' $module $wire $module $wire; done)"
+  echo "read_verilog -formal -sv $(for file in $environment $harness; do printf '%s ' $(basename $file); done)"
   echo "prep -top $check"
   echo "zinit -all"
   echo
   echo "[files]"
-  for file in $files $harness; do
+  for file in $files; do
     echo "$PWD/$file"
   done
-  echo "$PWD/$work/${module}_variant.sv"
+  for file in $environment $harness; do
+    echo "$PWD/$work/variant/$file"
+  done
+  for file in $variant_sources; do
+    echo "$PWD/$file"
+  done
 } > $work/$check.sby
 timeout 300 sby -f -d $work/proof $work/$check.sby > $work/sby.log 2>&1 || true
 status=$(grep -o 'DONE ([A-Z]*' $work/sby.log | tail -1 | cut -d '(' -f 2) || true
@@ -118,7 +171,8 @@ timeout $seconds yosys-abc -c "read_aiger $model; fold; strash; $prover" > $work
 
 # RESULT
 elapsed="$((SECONDS - start)) s"
-if grep -q '^Property proved' $work/abc.log; then
+if grep -q '^Property proved' $work/abc.log ||
+   { grep -q '^No output asserted in 8 frames' $work/abc.log && grep -q '^Networks are equivalent' $work/abc.log; }; then
   echo "EQUIVALENCE PASS: $check holds for $(basename $patch_file .patch) ($elapsed)"
 elif frame=$(grep -o 'was asserted in frame [0-9]*' $work/abc.log); then
   fail "$check fails for $(basename $patch_file .patch): the property $frame ($elapsed), see $work/abc.log"

@@ -4,7 +4,9 @@
 #   make equivalence-axi_read_valid EQUIVALENCE_CASE=tests/cases/axi_read_beside_write.patch
 #   make equivalence-fifo_read_reset EQUIVALENCE_CASE=tests/cases/fifo_write_open_early.patch
 #   make equivalence-fifo_read_reset_walk EQUIVALENCE_CASE=tests/cases/fifo_read_pointer_no_step.patch
-EQUIVALENCE_CHECKS := axi_read_valid fifo_read_reset_walk fifo_read_reset
+#   make equivalence-queue_memory_bound EQUIVALENCE_CASE=tests/cases/queue_take_empty_head.patch
+#   make equivalence-queue_memory EQUIVALENCE_CASE=tests/cases/queue_idle_write_oldest.patch
+EQUIVALENCE_CHECKS := axi_read_valid fifo_read_reset_walk fifo_read_reset queue_memory_bound queue_memory
 EQUIVALENCE_CASE ?=
 
 .PHONY: equivalence $(EQUIVALENCE_CHECKS:%=equivalence-%)
