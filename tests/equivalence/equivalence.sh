@@ -9,7 +9,7 @@ fail() {
 trap 'fail "line $LINENO stopped on: $BASH_COMMAND"' ERR
 
 check=${1:-}
-[ -n "$check" ] || fail "no check named (checks: axi_read_valid, cursor_ring, cursor_ring_search, fifo_read_reset, fifo_read_reset_walk, queue_memory, queue_memory_bound)"
+[ -n "$check" ] || fail "no check named (checks: axi_read_valid, cursor_ring_mark, fifo_read_reset, fifo_read_reset_walk, queue_memory, queue_memory_bound)"
 shift
 work=
 case_patch=
@@ -28,18 +28,21 @@ done
 multiclock=off
 parameters=
 cut=
+memories=
 environment=
 shared_exposed=
 shared_inputs=
 more_tops=
 exposed=
 prover=pdr
-seconds=${EQUIVALENCE_SECONDS:-600}
+seconds=600
 case $check in
   axi_read_valid)
     module=drr_axi_slave
     sources="rtl/drr_axi_slave.sv"
     mutant=tests/cases/mutant_axi_read_valid.patch ;;
+  # pdr stays undecided past 600 s on both queue checks, so their harnesses assert invariants
+  # that make them inductive, and they are proved by induction with the base case to that depth.
   queue_memory | queue_memory_bound)
     module=drr_request_queue
     sources="rtl/drr_pkg.sv rtl/drr_request_queue.sv rtl/drr_sram_256x32.sv rtl/drr_clock_gate.sv"
@@ -56,18 +59,16 @@ case $check in
       prover="scorr; orpos; bmc3 -F 8; ind -F 8"
       multiclock=on
     fi ;;
-  cursor_ring | cursor_ring_search)
+  cursor_ring_mark)
     module=drr_issue_group
     sources="rtl/drr_pkg.sv rtl/drr_issue_group.sv rtl/drr_slot_search.sv rtl/drr_ring_range.sv"
     mutant=tests/cases/mutant_cursor_ring_step.patch
     parameters="-G WINDOW_ENTRIES=2"
-    more_tops="drr_slot_search drr_ring_range"
+    more_tops="drr_ring_range"
     environment=tests/equivalence/issue_group_environment.sv
-    if [ $check = cursor_ring_search ]; then
-      exposed=$(for wire in scan_valid scan_buffer scan_fresh scan_row cursor_ring_now history_first cursor_far scan_end_ring search_enable in_range found_slot finish read_pick read_buffer; do printf 'w:%s ' $wire; done)
-    else
-      shared_exposed="w:search_enable w:in_range w:found_slot"
-    fi ;;
+    exposed=$(for wire in scan_valid scan_buffer scan_fresh scan_row cursor_ring_now history_first cursor_far scan_end_ring scan_empty search_enable finish read_pick read_buffer fetch_valid fetch_buffer fetch_fresh fetch_entry scan_end_distance scan_start_cursor scan_start_ring search_end_distance search_end_ring read_slot read_distance scan_entry search_entry cursor cursor_ring remaining position phase fetched*; do printf 'w:%s ' $wire; done)
+    cut="w:in_range w:found_slot"
+    memories=map ;;
   fifo_read_reset | fifo_read_reset_walk)
     module=drr_async_fifo
     sources="rtl/drr_async_fifo.sv rtl/drr_sync.sv rtl/drr_reset_sync.sv rtl/drr_clock_gate.sv"
@@ -137,6 +138,7 @@ tops=$(for top in $module ${module}_variant $more_tops; do printf -- '--top %s '
   echo
   echo "[script]"
   echo "read_slang --ignore-assertions $parameters $tops$(for file in $files $variant_sources; do printf '%s ' $(basename $file); done)"
+  [ -z "$memories" ] || echo "memory_map ${module}_variant"
   [ -z "$exposed" ] || echo "expose $(for wire in $exposed; do printf '%s_variant/%s ' $module $wire; done)"
   [ -z "$cut" ] || echo "expose -input $(for wire in $cut; do printf '%s_variant/%s ' $module $wire; done)"
   [ -z "$shared_exposed" ] || echo "expose $(for wire in $shared_exposed; do printf '%s/%s %s_variant/%s ' $module $wire $module $wire; done)"
@@ -172,7 +174,8 @@ timeout $seconds yosys-abc -c "read_aiger $model; fold; strash; $prover" > $work
 # RESULT
 elapsed="$((SECONDS - start)) s"
 if grep -q '^Property proved' $work/abc.log ||
-   { grep -q '^No output asserted in 8 frames' $work/abc.log && grep -q '^Networks are equivalent' $work/abc.log; }; then
+   { grep -q "^No output asserted in $(grep -o 'ind -F [0-9]*' <<< "$prover" | cut -d ' ' -f 3) frames" $work/abc.log &&
+     grep -q '^Networks are equivalent' $work/abc.log; }; then
   echo "EQUIVALENCE PASS: $check holds for $(basename $patch_file .patch) ($elapsed)"
 elif frame=$(grep -o 'was asserted in frame [0-9]*' $work/abc.log); then
   fail "$check fails for $(basename $patch_file .patch): the property $frame ($elapsed), see $work/abc.log"

@@ -6,7 +6,8 @@
 #   make equivalence-fifo_read_reset_walk EQUIVALENCE_CASE=tests/cases/fifo_read_pointer_no_step.patch
 #   make equivalence-queue_memory_bound EQUIVALENCE_CASE=tests/cases/queue_take_empty_head.patch
 #   make equivalence-queue_memory EQUIVALENCE_CASE=tests/cases/queue_idle_write_oldest.patch
-EQUIVALENCE_CHECKS := axi_read_valid fifo_read_reset_walk fifo_read_reset queue_memory_bound queue_memory
+# cursor_ring_mark is still undecided, so it fails.
+EQUIVALENCE_CHECKS := axi_read_valid fifo_read_reset_walk fifo_read_reset queue_memory_bound queue_memory cursor_ring_mark
 EQUIVALENCE_CASE ?=
 
 .PHONY: equivalence $(EQUIVALENCE_CHECKS:%=equivalence-%)

@@ -1,0 +1,407 @@
+module cursor_ring_mark (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        cfg_clear,
+  input  logic        window_valid,
+  input  logic        window_newer,
+  input  logic [8:0]  window_step,
+  input  logic [8:0]  window_age,
+  input  logic [6:0]  window_length,
+  input  logic [3:0]  window_mask,
+  input  logic        window_extend,
+  input  logic        window_entry,
+  input  logic        retire_allowed,
+  input  logic [1:0]  closed_elsewhere,
+  input  logic [6:0]  newest_high,
+  input  logic [31:0] port1_read_data,
+  input  logic [3:0]  queue_release,
+  input  logic        search_found,
+  input  logic [6:0]  search_slot
+);
+
+  // TABLE AND HISTORY
+  logic [1:0]   table_valid;
+  logic [7:0]   table_mask;
+  logic [1:0]   table_head;
+  logic [1:0]   table_tail;
+  logic [13:0]  start_low;
+  logic [1:0]   start_same;
+  logic [1:0]   start_previous;
+  logic [13:0]  end_low;
+  logic [1:0]   end_same;
+  logic [1:0]   end_previous;
+  logic [1:0]   close_entry;
+  logic [7:0]   leave_entry;
+  logic [6:0]   newest_low;
+  logic [13:0]  previous_newest_low;
+  logic         age_valid;
+  logic [7:0]   advance;
+  logic [7:0]   previous_advance;
+  logic [127:0] clear;
+  logic [17:0]  start_distance;
+  logic [17:0]  end_distance;
+  logic [7:0]   entry_done;
+  logic         clear_all;
+  logic [127:0] clear_entered;
+
+  issue_group_environment #(.WINDOW_ENTRIES(2)) u_environment (.*);
+
+  // The low slot bits of a valid entry agree with its distance from E, an entry starts no later
+  // than it ends, and E has moved by the last advance.
+  always @(*) begin
+    for (int k = 0; k < 2; k++) begin
+      if (table_valid[k] && end_distance[9*k +: 9] < 9'd256)
+        assert (end_low[7*k +: 7] + end_distance[9*k +: 7] == newest_low);
+      if (table_valid[k] && start_distance[9*k +: 9] < 9'd256)
+        assert (start_low[7*k +: 7] + start_distance[9*k +: 7] == newest_low);
+      if (table_valid[k])
+        assert (end_distance[9*k +: 9] <= start_distance[9*k +: 9]);
+      assert (start_distance[9*k +: 9] <= 9'd256 && end_distance[9*k +: 9] <= 9'd256);
+    end
+    assert (previous_advance <= 8'd128);
+    if (!previous_advance[7])
+      assert (newest_low == previous_newest_low[6:0] + previous_advance[6:0]);
+  end
+
+  // The clear of the last cycle's move covers exactly the slots that entered the history, and
+  // every slot after a move of 128 or more. A clear of every slot without such a move follows
+  // cfg_clear or the reset, which leave every buffer fresh and the pipeline empty.
+  always @(*) begin
+    if (previous_advance[7])
+      assert (clear_all);
+    else if (clear_all)
+      assert (from_pick == 4'd0 && phase == 8'd0 && !fetch_valid && !scan_valid && !search_valid && !read_pick);
+    if (!previous_advance[7])
+      for (int r = 0; r < 128; r++) begin
+        assert (clear_entered[r] == (7'(r) - previous_newest_low[6:0] - 7'd1 < previous_advance[6:0]));
+      end
+  end
+
+  // The valid entries run from the head to the tail.
+  function automatic [1:0] lap_distance(input [1:0] from, input [1:0] to);
+    lap_distance = to - from;
+  endfunction
+
+  logic [1:0] occupied;
+
+  assign occupied = lap_distance(table_head, table_tail);
+
+  always @(*) begin
+    assert (occupied <= 2'd2);
+    for (int k = 0; k < 2; k++) begin
+      assert (table_valid[k] == ((k[0] ^ table_head[0]) < occupied));
+    end
+  end
+
+  // VARIANT GROUP
+  // The slot search is cut. Its result is free, but a found slot lies in the ring range that
+  // the scan gave it, as the search's own result does.
+  logic          port1_select;
+  logic [8:0]    port1_address;
+  logic          search_valid;
+  logic [1:0]    search_buffer;
+  logic          queue_write;
+  logic [1:0]    queue_write_buffer;
+  logic [31:0]   queue_write_word;
+  logic          event_drop;
+  logic          event_invalid;
+  logic          scan_valid;
+  logic [1:0]    scan_buffer;
+  logic          scan_fresh;
+  logic [127:0]  scan_row;
+  logic [6:0]    cursor_ring_now;
+  logic [6:0]    history_first;
+  logic          cursor_far;
+  logic [6:0]    scan_end_ring;
+  logic          scan_empty;
+  logic          search_enable;
+  logic          finish;
+  logic          read_pick;
+  logic [1:0]    read_buffer;
+  logic [31:0]   cursor;
+  logic [27:0]   cursor_ring;
+  logic [3:0]    remaining;
+  logic [7:0]    position;
+  logic [7:0]    phase;
+  logic [511:0]  fetched;
+  logic          fetch_valid;
+  logic [1:0]    fetch_buffer;
+  logic          fetch_fresh;
+  logic [7:0]    scan_end_distance;
+  logic [7:0]    scan_start_cursor;
+  logic [6:0]    scan_start_ring;
+  logic [6:0]    read_slot;
+  logic [7:0]    search_end_distance;
+  logic [6:0]    search_end_ring;
+  logic [7:0]    read_distance;
+  logic [1:0]    fetch_entry;
+  logic [1:0]    scan_entry;
+  logic [1:0]    search_entry;
+
+  drr_issue_group_variant u_group (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .cfg_clear          (cfg_clear),
+    .table_valid        (table_valid),
+    .table_mask         (table_mask),
+    .table_head         (table_head),
+    .table_tail         (table_tail),
+    .start_low          (start_low),
+    .start_same         (start_same),
+    .start_previous     (start_previous),
+    .end_low            (end_low),
+    .end_same           (end_same),
+    .end_previous       (end_previous),
+    .close_entry        (close_entry),
+    .leave_entry        (leave_entry),
+    .newest_low         (newest_low),
+    .previous_newest_low(previous_newest_low),
+    .age_valid          (age_valid),
+    .advance            (advance),
+    .previous_advance   (previous_advance),
+    .clear              (clear),
+    .port1_select       (port1_select),
+    .port1_address      (port1_address),
+    .port1_read_data    (port1_read_data),
+    .search_valid       (search_valid),
+    .search_buffer      (search_buffer),
+    .queue_write        (queue_write),
+    .queue_write_buffer (queue_write_buffer),
+    .queue_write_word   (queue_write_word),
+    .queue_release      (queue_release),
+    .event_drop         (event_drop),
+    .event_invalid      (event_invalid),
+    .scan_valid         (scan_valid),
+    .scan_buffer        (scan_buffer),
+    .scan_fresh         (scan_fresh),
+    .scan_row           (scan_row),
+    .cursor_ring_now    (cursor_ring_now),
+    .history_first      (history_first),
+    .cursor_far         (cursor_far),
+    .scan_end_ring      (scan_end_ring),
+    .scan_empty         (scan_empty),
+    .search_enable      (search_enable),
+    .finish             (finish),
+    .read_pick          (read_pick),
+    .read_buffer        (read_buffer),
+    .fetch_valid        (fetch_valid),
+    .fetch_buffer       (fetch_buffer),
+    .fetch_fresh        (fetch_fresh),
+    .scan_end_distance  (scan_end_distance),
+    .scan_start_cursor  (scan_start_cursor),
+    .scan_start_ring    (scan_start_ring),
+    .read_slot          (read_slot),
+    .search_end_distance(search_end_distance),
+    .search_end_ring    (search_end_ring),
+    .read_distance      (read_distance),
+    .fetch_entry        (fetch_entry),
+    .scan_entry         (scan_entry),
+    .search_entry       (search_entry),
+    .cursor             (cursor),
+    .cursor_ring        (cursor_ring),
+    .remaining          (remaining),
+    .position           (position),
+    .phase              (phase),
+    .\fetched[0]        (fetched[128*0 +: 128]),
+    .\fetched[1]        (fetched[128*1 +: 128]),
+    .\fetched[2]        (fetched[128*2 +: 128]),
+    .\fetched[3]        (fetched[128*3 +: 128]),
+    .in_range           (search_found),
+    .found_slot         (search_slot)
+  );
+
+  logic [6:0] range_lower;
+  logic [6:0] range_upper;
+
+  always_ff @(posedge clk) begin
+    range_lower <= cursor_far ? history_first : cursor_ring_now;
+    range_upper <= scan_end_ring;
+  end
+
+  always @(*) begin
+    if (search_found) begin
+      if (range_lower > range_upper)
+        assume (search_slot >= range_lower || search_slot <= range_upper);
+      else
+        assume (search_slot >= range_lower && search_slot <= range_upper);
+    end
+  end
+
+  // PICKED CURSORS
+  // A cursor ring set by a pick is one slot lower in the variant than in the original. A finish,
+  // a leave, cfg_clear and the reset end that.
+  logic [3:0] from_pick;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      from_pick <= '0;
+    end else begin
+      for (int j = 0; j < 4; j++) begin
+        if (cfg_clear || (finish && search_buffer == 2'(j))) begin
+          from_pick[j] <= 1'b0;
+        end else if (read_pick && read_buffer == 2'(j)) begin
+          from_pick[j] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // SCAN
+  // A scan that starts at a picked slot within the history finds that slot marked, and its
+  // entry does not end there unless the scan is empty. A search from the next slot then finds
+  // the same slot as the variant's.
+  always @(*) begin
+    if (scan_valid && !scan_fresh && from_pick[scan_buffer] && !cursor_far) begin
+      assert (scan_row[cursor_ring_now]);
+      assert (scan_empty || scan_end_ring != cursor_ring_now);
+    end
+  end
+
+  // POSITIONS
+  // Every position lies from the head to the tail, and a buffer at the tail is fresh. A buffer
+  // in the fetch, scan, search or read stage works on the valid entry at its position and in
+  // its phase, and no buffer has left, or is leaving, the entry at its position or any after it.
+  always @(*) begin
+    for (int j = 0; j < 4; j++) begin
+      logic [1:0] place;
+      place = position[2*(3-j) +: 2];
+      assert (lap_distance(table_head, place) <= occupied);
+      if (lap_distance(table_head, place) == occupied)
+        assert (phase[2*(3-j) +: 2] == 2'd0);
+      for (int k = 0; k < 2; k++) begin
+        if ((k[0] ^ table_head[0]) < occupied && (k[0] ^ table_head[0]) >= lap_distance(table_head, place))
+          assert (!entry_done[4*k + j] && !leave_entry[4*k + j]);
+      end
+      if ((fetch_valid && fetch_buffer == 2'(j)) || (scan_valid && scan_buffer == 2'(j)) || (search_valid && search_buffer == 2'(j)))
+        assert (lap_distance(table_head, place) < occupied && table_mask[4*place[0] + j]);
+      if (fetch_valid && fetch_buffer == 2'(j))
+        assert (fetch_entry == place && fetch_fresh == (phase[2*(3-j) +: 2] == 2'd0));
+      if (scan_valid && scan_buffer == 2'(j))
+        assert (scan_entry == place && scan_fresh == (phase[2*(3-j) +: 2] == 2'd0));
+      if (search_valid && search_buffer == 2'(j))
+        assert (search_entry == place);
+      if (read_pick && read_buffer == 2'(j))
+        assert (phase[2*(3-j) +: 2] == 2'd1 && lap_distance(table_head, place) < occupied && table_mask[4*place[0] + j]);
+    end
+  end
+
+  // PIPELINE
+  // A buffer is in at most one of the fetch, scan, search and read stages.
+  always @(*) begin
+    if (fetch_valid && scan_valid)
+      assert (fetch_buffer != scan_buffer);
+    if (fetch_valid && search_valid)
+      assert (fetch_buffer != search_buffer);
+    if (scan_valid && search_valid)
+      assert (scan_buffer != search_buffer);
+    if (read_pick && fetch_valid)
+      assert (read_buffer != fetch_buffer);
+    if (read_pick && scan_valid)
+      assert (read_buffer != scan_buffer);
+    if (read_pick && search_valid)
+      assert (read_buffer != search_buffer);
+  end
+
+  // SCAN, SEARCH AND READ STAGES
+  // Distances taken at the fetch and the scan agree with the ring slots they came with, the
+  // entry's end has only grown since, a scan from a cursor does not start past the end unless
+  // the cursor has passed it, a search range runs forward from its lower end to the entry's
+  // end, and a picked slot lies at or before that end.
+  logic [6:0] last_newest;
+
+  assign last_newest = previous_newest_low[6:0];
+
+  always @(*) begin
+    if (scan_valid) begin
+      logic [7:0] distance;
+      logic [1:0] place;
+      logic       ring_from_pick;
+      distance = cursor[8*(3-scan_buffer) +: 8];
+      place = position[2*(3-scan_buffer) +: 2];
+      ring_from_pick = from_pick[scan_buffer];
+      if (!scan_end_distance[7]) begin
+        assert (scan_end_ring + scan_end_distance[6:0] == last_newest);
+        if (!previous_advance[7])
+          assert (end_distance[9*place[0] +: 9] <= {1'b0, scan_end_distance} + {1'b0, previous_advance});
+      end
+      if (scan_fresh && !scan_start_cursor[7]) begin
+        assert (scan_start_ring + scan_start_cursor[6:0] == last_newest + 7'd1);
+        assert (scan_end_distance < scan_start_cursor);
+      end
+      if (!scan_fresh && !distance[7]) begin
+        assert (scan_end_distance <= distance);
+        assert (!remaining[3-scan_buffer] || scan_end_distance < distance);
+      end
+    end
+  end
+
+  always @(*) begin
+    if (search_valid)
+      assert (search_end_ring == range_upper);
+    if (search_valid && !search_end_distance[7]) begin
+      logic [1:0] place;
+      place = position[2*(3-search_buffer) +: 2];
+      assert (search_end_ring + search_end_distance[6:0] == last_newest);
+      if (!previous_advance[7])
+        assert (end_distance[9*place[0] +: 9] <= {1'b0, search_end_distance} + {1'b0, previous_advance});
+    end
+    if (search_valid && search_enable) begin
+      logic [6:0] lower_distance;
+      logic [6:0] upper_distance;
+      logic [1:0] place;
+      lower_distance = last_newest - range_lower;
+      upper_distance = last_newest - range_upper;
+      place = position[2*(3-search_buffer) +: 2];
+      assert (lower_distance >= upper_distance);
+      if (!previous_advance[7])
+        assert (end_distance[9*place[0] +: 9] <= {2'd0, upper_distance} + {1'b0, previous_advance});
+    end
+    if (read_pick && !read_distance[7]) begin
+      logic [1:0] place;
+      place = position[2*(3-read_buffer) +: 2];
+      assert (read_slot + read_distance[6:0] == newest_low);
+      assert (fetched[128*read_buffer + read_slot]);
+      assert (end_distance[9*place[0] +: 9] <= {1'b0, read_distance});
+      assert (!remaining[3-read_buffer] || end_distance[9*place[0] +: 9] < {1'b0, read_distance});
+    end
+  end
+
+  // BUFFER STATE
+  // The group's per-buffer arrays reach the harness with buffer 0 in their top bits. A buffer
+  // that has entered an entry, and is not taking a pick's cursor in this cycle, stands on a
+  // valid entry that it has not left. Its cursor and ring agree with E of the last cycle, one
+  // slot lower after a pick in the variant, and the entry ends at or after the cursor's slot,
+  // or after it while slots remain. A cursor resting on a picked slot within the history finds
+  // that slot marked. These are meant to make the scan property inductive, which they do not
+  // yet.
+  always @(*) begin
+    for (int j = 0; j < 4; j++) begin
+      logic [7:0] distance;
+      logic [6:0] ring;
+      logic [1:0] place;
+      logic [8:0] distance_now;
+      logic [8:0] end_now;
+      logic       active;
+      distance = cursor[8*(3-j) +: 8];
+      ring = cursor_ring[7*(3-j) +: 7];
+      place = position[2*(3-j) +: 2];
+      distance_now = {1'b0, distance} + {1'b0, previous_advance};
+      end_now = end_distance[9*place[0] +: 9];
+      active = phase[2*(3-j) +: 2] != 2'd0 && !(read_pick && read_buffer == 2'(j));
+      if (from_pick[j])
+        assert (phase[2*(3-j) +: 2] == 2'd1);
+      if (active) begin
+        assert (table_valid[place[0]] && table_mask[4*place[0] + j] && !entry_done[4*place[0] + j]);
+        if (!distance[7])
+          assert (ring + distance[6:0] + 7'(from_pick[j]) == previous_newest_low[6:0] + 7'd1);
+        if (distance_now < 9'd128) begin
+          assert (end_now <= distance_now);
+          assert (!remaining[3-j] || end_now < distance_now);
+        end
+      end
+      if (from_pick[j] && !distance[7])
+        assert (fetched[128*j + ring]);
+    end
+  end
+
+endmodule

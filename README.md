@@ -122,17 +122,52 @@ within the specification catches it:
   between ts_clk edges (abc pdr, about 30 s). It fails with 18 core edges. With that result as
   an assumption, `make equivalence-fifo_read_reset` proves the two FIFOs equal at their ports
   (abc scorr and pdr, about 4 minutes).
-- the queue memory's port-0 select held on (`drr_sram_256x32` in `drr_request_queue`), which
-  writes the group's pending word to its buffer's next free word in every idle cycle. That word
-  would only matter with 64 words of one buffer in the SRAM. The issue credit allows 64
-  requests per buffer. With 64 held, one of them is in the head register or the read pipeline,
-  or waits at most 3 cycles for its refill, while a returned credit needs at least 6 cycles to
-  bring a new word to the queue, so the SRAM holds at most 63. A probe in a scratch copy of the
-  RTL saw 63 at most in all twelve runs. There is no formal check.
-- the cursor ring step of 0 instead of 1 after a pick (`drr_issue_group`), which starts the next
-  search at the picked slot. That slot's fetched mark is set until the slot leaves the history,
-  and from then on the search starts at the oldest slot of the history instead. There is no
-  formal check, because the argument needs the page index and the merger around the group.
+- the queue memory's port-0 select held on (sign-off's mutant 20, `port0_select` stuck at 1 in
+  `drr_sram_256x32` of `drr_request_queue`, group 0), which writes the group's pending word to
+  its buffer's next free word in every idle cycle. That word would only matter with 64 words of
+  one buffer in the SRAM. `make equivalence-queue_memory_bound` proves on the mutant that no
+  buffer ever has more than 63 words in the SRAM, under two rules of the queue's interface: a
+  head is taken only while it is valid, and a buffer has at most 64 words between its queue
+  write and the release of its credit, and a released credit brings a new queue write no
+  earlier than 2 cycles after `queue_release` (the page index takes 7). The bound holds for
+  every stimulus within these rules, so no testbench case can catch the mutant. With the bound
+  as an assumption, `make equivalence-queue_memory` proves the two queues equal at their ports.
+  There each SRAM keeps only the word at one free address, the same in both copies, and a read
+  of any other word returns one free value in both, so a first read that differs shows at the
+  ports. One data bit per group stands for the 32, because no data bit reaches a pointer,
+  select or address. The check also asserts the macro's rule against a write and a read of one
+  word in one cycle, in both copies. The mutant patch holds the select on in all four groups.
+- the cursor ring step of 0 instead of 1 after a pick (sign-off's mutant 30, `read_slot + 7'd1`
+  in `drr_issue_group`, group 1), which starts the next search at the picked slot. That slot's
+  fetched mark is set until the slot leaves the history, and from then on the search starts at
+  the oldest slot of the history instead. The entry cannot end at the picked slot while slots
+  remain, because the end only grows. No testbench case can catch it.
+  `make equivalence-cursor_ring_mark` states this argument as a property of the mutant's issue
+  group at WINDOW_ENTRIES 2: at every scan that starts from a picked slot within the history,
+  the slot is marked, and the entry does not end there unless the scan is empty. The slot
+  search is cut to a free slot within its ring range, and a model of the merger's table and the
+  page index's history of E drives the group. The proof is undecided, so the check fails in
+  `make equivalence` and the mutant stays argued only. The comparison of the two groups and the
+  lemma that the slot search then finds the same slot from either lower end are not written,
+  and no bad input is wired for this check.
+
+We ran the checks on this commit's RTL, one at a time:
+
+| check | engine | result | time |
+|---|---|---|---|
+| `queue_memory_bound` | bmc3 to 8 frames, then k-induction | proved | 23 s |
+| `queue_memory` | scorr, bmc3 to 8 frames, then k-induction | proved | 10 s |
+| `queue_memory_bound` with `queue_take_empty_head.patch` (no pacer rule) | same | fails in frame 1 | 3 s |
+| `queue_memory` with `queue_idle_write_oldest.patch` (idle write on the oldest queued word) | same | fails in frame 5, on the write-and-read rule | 6 s |
+| `cursor_ring_mark` | pdr | undecided, fails | 608 s |
+
+An earlier form of the bound check, without invariants, was undecided with pdr after 600 s, so
+both queue harnesses assert invariants that make their properties inductive. The harness of
+`cursor_ring_mark` holds the invariants found so far for the table, the positions, the pipeline
+stages, the cursors and the clear of the fetched marks. With them, k-induction in ABC still
+finds a counterexample to induction at depth 1. Depth 2 gave no answer within 150 s, nor did
+depth 1 through yosys-smtbmc with yices (120 s) or z3 (150 s). Earlier invariant sets left pdr
+at frame 4 or 5 after 300 s.
 
 ## Building and testing
 
