@@ -165,9 +165,9 @@ An earlier form of the bound check, without invariants, was undecided with pdr a
 both queue harnesses assert invariants that make their properties inductive. The harness of
 `cursor_ring_mark` holds the invariants found so far for the table, the positions, the pipeline
 stages, the cursors and the clear of the fetched marks. With them, k-induction in ABC still
-finds a counterexample to induction at depth 1. Depth 2 gave no answer within 150 s, nor did
-depth 1 through yosys-smtbmc with yices (120 s) or z3 (150 s). Earlier invariant sets left pdr
-at frame 4 or 5 after 300 s.
+reports a counterexample to induction at depth 1, which yosys-smtbmc could not show: yices gave
+no answer at depth 1 in 600 s, nor z3 in 150 s. ABC at depth 2 gave no answer within 150 s.
+Earlier invariant sets left pdr at frame 4 or 5 after 300 s.
 
 ## Building and testing
 
