@@ -63,8 +63,9 @@ module cursor_ring_mark (
       assert (newest_low == previous_newest_low[6:0] + previous_advance[6:0]);
   end
 
-  // The clear of the last cycle's move covers exactly the slots that entered the history, and
-  // every slot after a move of 128 or more. A clear of every slot without such a move follows
+  // The clear of the last cycle's move covers every slot after a move of 128 or more, and
+  // otherwise exactly the slots that entered the history. The second part is asserted only at
+  // the cursor rings and the picked slots, because at all 128 slots it stalls the solvers. A clear of every slot without such a move follows
   // cfg_clear or the reset, which leave every buffer fresh and the pipeline empty.
   always @(*) begin
     if (previous_advance[7])
@@ -72,9 +73,15 @@ module cursor_ring_mark (
     else if (clear_all)
       assert (from_pick == 4'd0 && phase == 8'd0 && !fetch_valid && !scan_valid && !search_valid && !read_pick);
     if (!previous_advance[7])
-      for (int r = 0; r < 128; r++) begin
-        assert (clear_entered[r] == (7'(r) - previous_newest_low[6:0] - 7'd1 < previous_advance[6:0]));
+      for (int j = 0; j < 4; j++) begin
+        logic [6:0] ring;
+        ring = cursor_ring[7*(3-j) +: 7];
+        assert (clear_entered[ring] == (ring - previous_newest_low[6:0] - 7'd1 < previous_advance[6:0]));
       end
+    if (!previous_advance[7] && read_pick)
+      assert (clear_entered[read_slot] == (read_slot - previous_newest_low[6:0] - 7'd1 < previous_advance[6:0]));
+    if (!previous_advance[7] && search_valid && search_enable && search_found)
+      assert (clear_entered[search_slot] == (search_slot - previous_newest_low[6:0] - 7'd1 < previous_advance[6:0]));
   end
 
   // The valid entries run from the head to the tail.

@@ -159,15 +159,15 @@ We ran the checks on this commit's RTL, one at a time:
 | `queue_memory` | scorr, bmc3 to 8 frames, then k-induction | proved | 10 s |
 | `queue_memory_bound` with `queue_take_empty_head.patch` (no pacer rule) | same | fails in frame 1 | 3 s |
 | `queue_memory` with `queue_idle_write_oldest.patch` (idle write on the oldest queued word) | same | fails in frame 5, on the write-and-read rule | 6 s |
-| `cursor_ring_mark` | pdr | undecided, fails | 608 s |
+| `cursor_ring_mark` | pdr | undecided, fails | 606 s |
 
 An earlier form of the bound check, without invariants, was undecided with pdr after 600 s, so
 both queue harnesses assert invariants that make their properties inductive. The harness of
 `cursor_ring_mark` holds the invariants found so far for the table, the positions, the pipeline
 stages, the cursors and the clear of the fetched marks. With them, k-induction in ABC still
-reports a counterexample to induction at depth 1, which yosys-smtbmc could not show: yices gave
-no answer at depth 1 in 600 s, nor z3 in 150 s. ABC at depth 2 gave no answer within 150 s.
-Earlier invariant sets left pdr at frame 4 or 5 after 300 s.
+reports a counterexample to induction at depth 1, which yosys-smtbmc could not show: neither
+yices nor z3 gave an answer at depth 1 within 300 s. ABC at depth 2 gave no answer within
+120 s. Earlier invariant sets left pdr at frame 4 or 5 after 300 s.
 
 ## Building and testing
 
