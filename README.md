@@ -17,11 +17,11 @@ Figures name their run (records in `runs/`) and the commit of the RTL they come 
 sign-off's, on extracted parasitics with 5% derates, where the run reached sign-off; otherwise
 the stage is named. R7 is the last run that reached sign-off (RTL b5c0ece, SIGNOFF FAIL). The
 RTL has since changed (the table holds WINDOW_ENTRIES windows and the merge loop is rebuilt, run
-R8 and later), and no run of that RTL has been detailed-routed yet.
+R8 and later), and detailed routing of that RTL has not converged yet (R12).
 
 | target | specification | base revision, 12.5 ns | ECO revision, 12.0 ns |
 |---|---|---|---|
-| setup at ss | met | sign-off: -1.743 ns, 1,772 endpoints (R7, b5c0ece). Global route: -0.622 ns, 381 endpoints (R8, c9639ee, tree C2); -0.224 ns, 115 endpoints (R10, c9639ee, tree C5) | not started. R7 at 12.0 ns: -2.243 ns, 2,448 endpoints, 7,269 instances on their paths against a budget of 2,080 (`make eco-set`). R10 at global route: -0.724 ns, 1,076 endpoints, 4,964 instances |
+| setup at ss | met | sign-off: -1.743 ns, 1,772 endpoints (R7, b5c0ece). Global route: -0.622 ns, 381 endpoints (R8, c9639ee, tree C2); -0.224 ns, 115 endpoints (R10, c9639ee, tree C5); -0.516 ns, 329 endpoints (R11, c9639ee, main a803ebe) | not started. R7 at 12.0 ns: -2.243 ns, 2,448 endpoints, 7,269 instances on their paths against a budget of 2,080 (`make eco-set`). R10 at global route: -0.724 ns, 1,076 endpoints, 4,964 instances |
 | hold, every corner | 0.05 ns uncertainty | sign-off: -0.704 ns at ss, -0.263 ns at ff, 22 to 28 endpoints (R7). Global route, each corner alone: +0.292 ns at ss, +0.098 ns at ff (R10) | not started |
 | core_clk skew | at most 0.50 ns at ss (plan) | extracted: 1.65 ns (R7). After the tree, each corner alone: 0.258 ns at ss, 0.143 ns at ff (C5); global route: 0.388 ns at ss (R10, both corners loaded) | frozen with the base |
 | clock tree, sign-off | clock-pin slew 150 ps at tt, port registers within 0.5 ns | 135 pins over, 1 port register 0.516 ns from the mean (R7) | frozen with the base |
@@ -33,8 +33,8 @@ R8 and later), and no run of that RTL has been detailed-routed yet.
 | size | 74,000 cells (locked ceiling) | 68,034 cells at WINDOW_ENTRIES 8 (R8, c9639ee) | not started |
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (sign-off mutants check, 9fc5025) | same RTL |
 | line and branch coverage | 90% | 100% of lines, 99.4% of branches (9fc5025) | same RTL |
-| routing | no overflow, no violation | global route 0 overflow (R8); detailed route 0 violations, DRC and LVS pass (R7) | not started |
-| antennas | no violation | 540 nets (R7) | not started |
+| routing | no overflow, no violation | global route 0 overflow (R10, R11); detailed route not converged, 9,913 violations after ten iterations (R12, c9639ee). Frozen RTL: 0 violations, DRC and LVS pass (R7) | not started |
+| antennas | no violation | 540 nets (R7). Global route of the current RTL: 101 nets left after diode repair (R11) | not started |
 | slew and capacitance | Liberty's and 0.75 ns | 7,182 pins over in slew at ss, 12 in capacitance (R7) | not started |
 | static IR drop | 3% per rail, each SRAM at 3 mW | 0.52% (9.4 mV, R7) | not started |
 | power on the workload | | 138.2 mW at tt, 54.1 mW of it in the SRAMs (R7) | not started |
@@ -68,8 +68,7 @@ Closed since R7:
 - The die outline is frozen; the floorplan check judges it and reports utilization against it
   (45.95%). It fails on R6's database, whose die was 2904.90 x 1944.80 um.
 - The testbench settles two gaps of the specification (how long round robin can keep a large
-  head waiting, and a DEPTH written below the level) and runs more reset cases. Three mutant
-  survivors are shown equivalent at the ports by formal checks (`make equivalence`).
+  head waiting, and a DEPTH written below the level) and runs more reset cases.
 - The ECO machinery is written: rounds in eco/, the change budget check, signoff/drr_eco.toml
   with its [frozen] table, views for both revisions, and `make eco-set`, which gives the failing
   set at 12.0 ns on sign-off's parasitics.
@@ -77,34 +76,50 @@ Closed since R7:
   sent windows over index entries that it never wrote, which read as valid 4095-word
   descriptors from all ones, and the AXI slave kept its random start value through the
   power-up reset in Verilator. Both were testbench faults; the RTL is unchanged.
-- CI runs sign-off's source checks beside the flow. It passed on a clean clone of commit
-  6ceafb8 with an empty HOME in 28 minutes (while another run used 8 threads); later commits
-  touch only the README and runs/.
+- The Liberty views are written without the SDC's driving cells, since OpenROAD's timing model
+  counts them into every arc (core_clk's tree arcs 22 ps shorter on R7's database at ff).
+- The post-route repair routes only the nets that it touched, with every other net held as
+  fixed wiring, instead of routing the whole block again. It has not yet run on a routed
+  database of the current RTL.
+- Antenna repair at global route uses diodes only, since with jumpers its incremental route
+  stopped with GRT-0183 on R11's database (an OpenROAD fault).
+- The pin order file is checked against its generator in CI (`make pins-check`).
+- The queue memory's port-0 select mutant is proved harmless by two formal checks.
+- CI runs sign-off's source checks beside the flow. Its last pass is given in the CI section
+  below.
 
 Open:
 
-- Setup at global route misses 12.5 ns by 0.224 ns on 115 endpoints (R10), in the merge loop and
-  the page index's dropped flags. At 12.0 ns 1,076 endpoints fail there, with 4,964 instances on
-  their worst paths, about 2.4 times the ECO's budget.
-- No run of the current RTL has been detailed-routed to the end, so sign-off's figures are still
-  R7's. R8 stopped after global routing because setup was not nearly met. R10's detailed route
-  was started and stopped when the work landed, in its fifth iteration: 166,242 violations after
-  the first, then 114,378, 106,210 and 39,492 (R6 had 98,212 after its first and converged in 33).
+- Setup at global route misses 12.5 ns in the merge loop's second cycle, from the ingress window
+  registers to the table's data enables: by 0.224 ns on 115 endpoints with R8's placement (R10)
+  and by 0.516 ns on 329 endpoints with main's placement (R11, commit a803ebe). At 12.0 ns 1,076
+  endpoints fail on R10's global route, with 4,964 instances on their worst paths, about 2.4
+  times the ECO's budget. Three attempts on the loop are recorded: the rebuild (R8), the tree
+  (C5) and the table's late clock (U1, rejected, since hold repair then padded the loop).
+- Detailed routing of the current RTL does not converge. R12 routed R10's database for ten
+  iterations (166,242 violations after the first, 9,913 after the tenth, 25 minutes for the
+  last) and was stopped, and R11 was stopped in its third. The violations are met1 and met2
+  shorts and spacing, and 82% of the first iteration's markers lie in the channel between the
+  SRAM rows (`runs/r12_drc_first_iteration.png`), where the placement is densest while the
+  south band is nearly empty. Raising the global-route adjustments (L1) left 7,001 overflow and
+  -4.6 ns, so cell padding in placement is the next step (trial P9).
+- No routed database of the current RTL exists, so sign-off's figures are still R7's, and the
+  post-route repair and the antenna rounds after detailed routing have not run on it.
+- The layer item is not met: met4 carries 5 to 10% of the wire.
 - The merge loop's serial compares are still mapped by synthesis as chains of about 13 cells; a
   trial that mapped the compare alone placed worse (S9).
-- Antennas, slew and capacitance after detailed routing are unmeasured for the new flow. The
-  post-route repair stage has not run to the end, and it still routes the whole block again.
-- Routing a change on a routed database now holds every other net as fixed special wiring
-  (run E2): 22 hold buffers on R7's database routed in 33 s with every other net's wiring
-  unchanged, and routing, LVS and the antenna list in sign-off unchanged. A change of round 1's
-  size (1,467 instances) did not route in that mode (81,499 violations after the first pass),
-  and the antenna rounds after detailed routing, which now use it, have not run to the end.
+- Routing a change on a routed database holds every other net as fixed special wiring (run E2):
+  22 hold buffers on R7's database routed in 33 s, but a change of round 1's size (1,467
+  instances) did not route in that mode (81,499 violations after the first pass).
 - The ECO waits for a signed-off base; no round has been routed to the end (E1, E2). `make
   signoff` also runs `make signoff-eco`.
-- Four mutants survive (26 of 30); three have formal checks, and the queue memory's port-0 select
-  and the cursor ring step stay argued only. Details below.
+- Four mutants survive (26 of 30). Three are proved harmless by formal checks, and the cursor
+  ring step stays argued only: its check is undecided and fails in `make equivalence`. Details
+  below.
 - The specification accepts that an oversubscribed link can starve a large head request; the
   wait is bounded only under the bucket conditions that the interface note gives.
+- The issue groups can count a dropped window once too few when a pick falls just before an
+  enable that follows `cfg_clear`; the RTL is unchanged.
 
 ### Surviving mutants
 
@@ -191,6 +206,7 @@ the sky130hd platform files of OpenROAD-flow-scripts in `$FLOW_HOME`, and the si
 | `make picture` | `runs/layout.png` from the final database |
 | `make picture-merger` | the merge loop's and the page index's registers over the macros, from the placed database |
 | `make equivalence` | the formal checks of surviving mutants under `tests/equivalence` |
+| `make drc-map` | detailed-routing markers binned over the die into a PNG, from a database and a router report |
 | `make pins`, `make pins-check` | writes the pin order file from the top's port list; checks that the committed one matches (run by `make test`) |
 | `make random-start` | the resets run from all ones and from random register and SRAM values, for a few seeds |
 
