@@ -408,7 +408,7 @@ pins-check:
 	@mkdir -p $(REPORTS)
 	tclsh flow/make_pins.tcl rtl/drr_top.sv $(REPORTS)/drr.pins
 	@if cmp -s $(REPORTS)/drr.pins $(PINS); then echo "pins-check: $(PINS) matches its generator"; \
-	else diff $(REPORTS)/drr.pins $(PINS) | head -5; echo "pins-check: $(PINS) differs from what flow/make_pins.tcl writes" >&2; exit 1; fi
+	else echo "pins-check: $(PINS) differs from what flow/make_pins.tcl writes in $$(diff $(REPORTS)/drr.pins $(PINS) | grep -c '^[<>]') lines" >&2; exit 1; fi
 
 test-flow:
 	$(MAKE) ci-flow
