@@ -84,6 +84,6 @@ diodes, at a global-placement density of 0.5 with no cell padding.
 Next
 ----
 
-Trial P9 places with cell padding in global placement (one and two sites each side), to spread
-the channel's cells and open pin access, and is judged at global route and by the first
-iteration of detailed routing against D1's 108,025.
+Trial P9 placed with cell padding in global placement. One site cut the first iteration's
+violations from 108,025 to 99,842, and two sites overflowed the global route, so the padding was
+not taken into the flow (``p9_cell_padding.rst``).

@@ -276,3 +276,25 @@ not reach that figure.
      - -
      - 68,034
      - ``l1_layer_adjustments.rst``
+   * - P9a
+     - c9639ee, main e23a0e1 with one site of cell padding in global placement
+     - global route, and one detailed-routing iteration without diodes (99,842 violations)
+     - -0.546 (global route, propagated)
+     - -61.4
+     - -
+     - +0.093 (ff alone)
+     - 0
+     - 99,842 after the first iteration
+     - 68,034
+     - ``p9_cell_padding.rst``
+   * - P9b
+     - c9639ee, main e23a0e1 with two sites of cell padding in global placement
+     - global route stopped with GRT-0116
+     - -0.006 (placement)
+     - -0.012 (placement)
+     - -
+     - -
+     - 147
+     - -
+     - 68,034
+     - ``p9_cell_padding.rst``

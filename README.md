@@ -102,7 +102,10 @@ Open:
   shorts and spacing, and 82% of the first iteration's markers lie in the channel between the
   SRAM rows (`runs/r12_drc_first_iteration.png`), where the placement is densest while the
   south band is nearly empty. Raising the global-route adjustments (L1) left 7,001 overflow and
-  -4.6 ns, so cell padding in placement is the next step (trial P9).
+  -4.6 ns. One site of cell padding in global placement (P9a) cut the first iteration's
+  violations by 8% only, and two sites overflowed the global route (P9b), so the channel's wire
+  demand itself has to fall: the leaf balance's 1,660 to 1,861 clkbuf_2 stages, the 15,000
+  diodes and the router's layer assignment are the candidates, none tried yet.
 - No routed database of the current RTL exists, so sign-off's figures are still R7's, and the
   post-route repair and the antenna rounds after detailed routing have not run on it.
 - The layer item is not met: met4 carries 5 to 10% of the wire.
