@@ -85,8 +85,9 @@ Closed since R7:
   stopped with GRT-0183 on R11's database (an OpenROAD fault).
 - The pin order file is checked against its generator in CI (`make pins-check`).
 - The queue memory's port-0 select mutant is proved harmless by two formal checks.
-- CI runs sign-off's source checks beside the flow. Its last pass is given in the CI section
-  below.
+- CI runs sign-off's source checks beside the flow. It passed on a clean clone of commit
+  c0d4016 with an empty HOME in 29.7 minutes (trial P9a used 7 threads for its first ten);
+  later commits touch only the README and runs/.
 
 Open:
 
@@ -114,6 +115,8 @@ Open:
 - Routing a change on a routed database holds every other net as fixed special wiring (run E2):
   22 hold buffers on R7's database routed in 33 s, but a change of round 1's size (1,467
   instances) did not route in that mode (81,499 violations after the first pass).
+- CI takes about 30 minutes against an aim of 20. Global placement alone takes about 20, and the
+  source checks already run beside the flow.
 - The ECO waits for a signed-off base; no round has been routed to the end (E1, E2). `make
   signoff` also runs `make signoff-eco`.
 - Four mutants survive (26 of 30). Three are proved harmless by formal checks, and the cursor
