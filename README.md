@@ -199,7 +199,7 @@ the sky130hd platform files of OpenROAD-flow-scripts in `$FLOW_HOME`, and the si
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of CI: sign-off's lock, design and bench checks (and mutants), the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make test` | the test command of CI: sign-off's lock, design, bench, coverage and mutants checks, the pin file check, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make synth` | synthesis, cell count and a timing estimate per mode |
 | `make place` | floorplan, power grid, pins, scan stitching and placement |
 | `make signoff` | every stage from a clean checkout to GDS, the full sign-off run and the project's own checks, then `make signoff-eco` |
