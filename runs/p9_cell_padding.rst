@@ -54,4 +54,6 @@ place, whatever the cells' spacing.
 place.tcl is unchanged. The demand itself has to come down or move up, and the candidates that
 R12's figures point to are the 1,660 to 1,861 clkbuf_2 stages that the leaf balance adds, each
 with its own leaf wiring in the channel, the 15,000 diodes of the antenna repair, and the
-global router's layer assignment, which leaves met4 at 10%. None of these was tried.
+global router's layer assignment, which leaves met4 at 10%. Clock nets appear in only 11% of
+the first iteration's mapped markers (R12), so the balance stages alone will not explain it.
+None of these was tried.

@@ -81,6 +81,9 @@ most of the north band hold almost no cells. Since R7, the channel has taken the
 per-entry compares, 192 clock gate clones and 1,660 balance buffers of the tree, and 15,000
 diodes, at a global-placement density of 0.5 with no cell padding.
 
+Of D1's 29,904 mapped markers, 3,407 (11%) name a clock net among their sources, and 1,780 (6%)
+a net of the leaf balance's delay stages, so the tree's wiring is not the bulk of the conflict.
+
 Next
 ----
 

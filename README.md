@@ -105,8 +105,9 @@ Open:
   south band is nearly empty. Raising the global-route adjustments (L1) left 7,001 overflow and
   -4.6 ns. One site of cell padding in global placement (P9a) cut the first iteration's
   violations by 8% only, and two sites overflowed the global route (P9b), so the channel's wire
-  demand itself has to fall: the leaf balance's 1,660 to 1,861 clkbuf_2 stages, the 15,000
-  diodes and the router's layer assignment are the candidates, none tried yet.
+  demand itself has to fall or move up. The router's layer assignment, the 15,000 diodes and
+  the leaf balance's 1,660 to 1,861 clkbuf_2 stages are the candidates (clock nets appear in
+  11% of the mapped markers), none tried yet.
 - No routed database of the current RTL exists, so sign-off's figures are still R7's, and the
   post-route repair and the antenna rounds after detailed routing have not run on it.
 - The layer item is not met: met4 carries 5 to 10% of the wire.
