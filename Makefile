@@ -212,7 +212,7 @@ $(BUILD)/4_1_global_route.odb: $(STAMPS)/global_route
 	mv -f $@.tmp $@
 
 $(STAMPS)/route: FORCE $(BUILD)/4_1_global_route.odb $(SRAM_LEFS)
-	$(call stamp,$(BUILD)/4_1_global_route.odb flow/route.tcl flow/sram_antennas.tcl flow/route_layers.tcl $(SRAM_LEFS) $(LATE_INPUTS),$(PHYSICAL_SETTINGS))
+	$(call stamp,$(BUILD)/4_1_global_route.odb flow/route.tcl flow/sram_antennas.tcl flow/antenna_buffers.tcl flow/route_layers.tcl $(SRAM_LEFS) $(LATE_INPUTS),$(PHYSICAL_SETTINGS))
 
 $(BUILD)/4_route.odb: $(STAMPS)/route
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -223,7 +223,7 @@ $(BUILD)/4_route.odb: $(STAMPS)/route
 # Diodes for the nets that detailed routing left over the antenna ratio, routed with every other
 # net held.
 $(STAMPS)/antennas: FORCE $(BUILD)/4_route.odb $(SRAM_LEFS)
-	$(call stamp,$(BUILD)/4_route.odb flow/antennas.tcl flow/sram_antennas.tcl flow/reroute.tcl flow/route_layers.tcl $(SRAM_LEFS) $(LATE_INPUTS),$(PHYSICAL_SETTINGS))
+	$(call stamp,$(BUILD)/4_route.odb flow/antennas.tcl flow/sram_antennas.tcl flow/antenna_buffers.tcl flow/reroute.tcl flow/route_layers.tcl $(SRAM_LEFS) $(LATE_INPUTS),$(PHYSICAL_SETTINGS))
 
 $(BUILD)/4_2_antennas.odb: $(STAMPS)/antennas
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -236,7 +236,7 @@ $(BUILD)/4_2_antennas.odb: $(STAMPS)/antennas
 REPAIR_CORNERS := ss_100C_1v60 ff_n40C_1v95
 
 $(STAMPS)/repair: FORCE $(BUILD)/4_2_antennas.odb
-	$(call stamp,$(BUILD)/4_2_antennas.odb flow/repair.tcl flow/reroute.tcl flow/sram_antennas.tcl flow/route_layers.tcl $(LATE_INPUTS),$(PHYSICAL_SETTINGS) $(REPAIR_CORNERS))
+	$(call stamp,$(BUILD)/4_2_antennas.odb flow/repair.tcl flow/reroute.tcl flow/antenna_buffers.tcl flow/sram_antennas.tcl flow/route_layers.tcl $(LATE_INPUTS),$(PHYSICAL_SETTINGS) $(REPAIR_CORNERS))
 
 $(BUILD)/5_repair.odb: $(STAMPS)/repair
 	@mkdir -p $(LOGS) $(REPORTS)

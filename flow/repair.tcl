@@ -32,6 +32,11 @@ proc report_electrical {stage} {
 }
 
 # EXTRACTED PARASITICS
+# The placement estimate is made first, so that the nets that the repairs create or change are
+# estimated from their pins. With the extraction alone they had no wire at all, and run E3 sized
+# its new wire buffers for none (a clkbuf_1 then drove 0.203 pF with 3.7 ns of slew). The
+# extracted parasitics replace the estimate on every net that the repairs leave alone.
+estimate_parasitics -placement
 set spef [file dirname $::env(STAGE_OUTPUT)]/repair_$corner.spef
 file delete $spef
 read_extracted $stage_input $spef

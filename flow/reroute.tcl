@@ -1,3 +1,5 @@
+source flow/antenna_buffers.tcl
+
 # NETS BESIDE CHANGED CELLS
 # Nets whose wires come within the margin of a listed instance. Routing a change with these held
 # boxed the new pins in: on R7's database the diode nets alone ended with 87 violations that
@@ -59,18 +61,60 @@ proc nets_beside {insts skip margin} {
 }
 
 # ANTENNA ROUNDS
-# Each round puts diodes on the nets that break the ratio and routes the changed nets and their
-# neighbours again, with every other net held. The placer then moves any cell that a diode left
-# inside a tie cell's padding.
+# Each round gives the gates that break the ratio larger ones (flow/antenna_buffers.tcl), since
+# a diode raises the side-area ratio that a driven net may reach by only 6%. The changed nets and
+# their neighbours are then routed again, with every other net held, and unchanged cells keep
+# their places.
+proc antenna_report_sinks {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set sinks [dict create]
+  set net ""
+  set pin ""
+  foreach line [split $text \n] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$net eq "" || $pin eq ""} {
+        error "antenna report $file: a violation outside a net and pin"
+      }
+      dict set sinks $pin $net
+    }
+  }
+  return $sinks
+}
+
 proc antenna_rounds {drc_report antenna_report rounds} {
+  set block [ord::get_db_block]
   set antennas [check_antennas -report_file $antenna_report]
   for {set round 1} {$antennas > 0 && $round <= $rounds} {incr round} {
+    set sinks [antenna_report_sinks $antenna_report]
     set before [layout_snapshot]
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+    estimate_parasitics -placement
+    antenna_buffers $sinks 0.8
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before insts $name]} continue
+      if {[lindex [dict get $before insts $name] 0] ne [[$inst getMaster] getName]} continue
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
     detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
     check_placement -verbose
     global_connect
     lassign [layout_changes $before] insts nets
+    if {![llength $insts]} {
+      puts "antenna round $round: no gate could be changed, $antennas nets left"
+      break
+    }
     set skip [dict create]
     foreach name $nets {
       dict set skip $name 1
@@ -80,7 +124,7 @@ proc antenna_rounds {drc_report antenna_report rounds} {
     unroute_nets $nets
     detailed_route_retried $drc_report $nets
     set antennas [check_antennas -report_file $antenna_report]
-    puts "antenna round $round: [llength $insts] instances added or moved, [llength $nets] nets routed ([llength $neighbours] beside them), $antennas nets left"
+    puts "antenna round $round: [llength $insts] instances added or changed, [llength $nets] nets routed ([llength $neighbours] beside them), $antennas nets left"
   }
   return $antennas
 }

@@ -12,17 +12,26 @@ if {![grt::have_routes]} {
 }
 
 # ANTENNAS
-# repair_antennas places each diode fixed beside its gate and legalizes the cells around it.
-# Detailed routing from the guides that it leaves began with 188,450 violations on R11's global
-# route, against 108,271 without diodes and 104,749 with the diodes and a fresh global route
-# after them (trials D2 to D4), so the block is routed globally again once the diodes are in.
-# Jumpers are left out, since with them the incremental route after the first diodes stopped
-# with GRT-0183 (heap underflow in 3D maze routing) in run R11.
+# The nets that break the antenna rule do so on the side-area ratio of a metal layer with their
+# driver joined, where a diode adds little (flow/antenna_buffers.tcl). The router's estimate
+# marks the gates over the ratio with a 10% margin, each gets a larger gate, the cells are
+# legalized and the block is routed globally again, twice. Jumpers then take the rest: they change only
+# the routes, not the cells. On R11's global route the estimate marked 1,509 nets at no margin;
+# jumpers alone left 820 (trial J1), one round of larger gates and jumpers 280 (trial J2).
 source flow/route_layers.tcl
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only
-check_placement -verbose
-global_connect
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_diodes.rpt -verbose -resistance_aware
+source flow/antenna_buffers.tcl
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+foreach round {1 2} {
+  set sinks [antenna_sinks 10]
+  estimate_parasitics -placement
+  antenna_buffers $sinks 0.8
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_antennas_$round.rpt \
+    -verbose -resistance_aware
+}
+repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -iterations 3 -ratio_margin 10
 
 # DECAP
 # Decap cells go in before detailed routing, where they cannot short to wires, and where the
