@@ -386,3 +386,25 @@ not reach that figure.
      - 209 after the 19th iteration
      - 68,034
      - ``r14_route_fresh_global_route.rst``
+   * - J1
+     - c9639ee, R11's global-route database, jumpers alone
+     - global route, antenna estimate
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 820 antenna nets estimated (1,509 before)
+     - 68,034
+     - ``j1_j2_antenna_gates.rst``
+   * - J2
+     - c9639ee, R11's global-route database, larger gates at 1,943 sinks, fresh global route, jumpers
+     - global route, antenna estimate
+     - -0.480 (global route, propagated)
+     - -67.4
+     - -
+     - -
+     - 0
+     - 280 antenna nets estimated
+     - 69,901
+     - ``j1_j2_antenna_gates.rst``
