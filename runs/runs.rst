@@ -406,5 +406,5 @@ not reach that figure.
      - -
      - 0
      - 280 antenna nets estimated
-     - 69,901
+     - 69,129 (68,034 and 1,095 buffers)
      - ``j1_j2_antenna_gates.rst``
