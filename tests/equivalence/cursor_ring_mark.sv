@@ -1,3 +1,5 @@
+`define HOLDS(held, condition) begin assert (missed || (condition)); held = held && (condition); end
+
 module cursor_ring_mark (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,6 +20,26 @@ module cursor_ring_mark (
   input  logic        search_found,
   input  logic [6:0]  search_slot
 );
+
+  // INDUCTION ONE ASSERTION AT A TIME
+  // Every assertion is checked only in cycles after an edge at which all of them held, and the
+  // proof takes one induction step per assertion. With the reset state this gives each of them
+  // in every cycle, by induction over the cycles. We split the step because one step over all
+  // assertions at once leaves the SAT solvers without an answer.
+  logic missed;                      // an assertion failed in the last cycle
+  logic held_history;
+  logic held_clear;
+  logic held_table;
+  logic held_scan;
+  logic held_positions;
+  logic held_pipeline;
+  logic held_scan_stage;
+  logic held_search_stage;
+  logic held_buffers;
+
+  always_ff @(posedge clk) begin
+    missed <= !(held_history && held_clear && held_table && held_scan && held_positions && held_pipeline && held_scan_stage && held_search_stage && held_buffers);
+  end
 
   // TABLE AND HISTORY
   logic [1:0]   table_valid;
@@ -49,39 +71,42 @@ module cursor_ring_mark (
   // The low slot bits of a valid entry agree with its distance from E, an entry starts no later
   // than it ends, and E has moved by the last advance.
   always @(*) begin
+    held_history = 1'b1;
     for (int k = 0; k < 2; k++) begin
       if (table_valid[k] && end_distance[9*k +: 9] < 9'd256)
-        assert (end_low[7*k +: 7] + end_distance[9*k +: 7] == newest_low);
+        `HOLDS(held_history, end_low[7*k +: 7] + end_distance[9*k +: 7] == newest_low)
       if (table_valid[k] && start_distance[9*k +: 9] < 9'd256)
-        assert (start_low[7*k +: 7] + start_distance[9*k +: 7] == newest_low);
+        `HOLDS(held_history, start_low[7*k +: 7] + start_distance[9*k +: 7] == newest_low)
       if (table_valid[k])
-        assert (end_distance[9*k +: 9] <= start_distance[9*k +: 9]);
-      assert (start_distance[9*k +: 9] <= 9'd256 && end_distance[9*k +: 9] <= 9'd256);
+        `HOLDS(held_history, end_distance[9*k +: 9] <= start_distance[9*k +: 9])
+      `HOLDS(held_history, start_distance[9*k +: 9] <= 9'd256 && end_distance[9*k +: 9] <= 9'd256)
     end
-    assert (previous_advance <= 8'd128);
+    `HOLDS(held_history, previous_advance <= 8'd128)
     if (!previous_advance[7])
-      assert (newest_low == previous_newest_low[6:0] + previous_advance[6:0]);
+      `HOLDS(held_history, newest_low == previous_newest_low[6:0] + previous_advance[6:0])
   end
 
   // The clear of the last cycle's move covers every slot after a move of 128 or more, and
   // otherwise exactly the slots that entered the history. The second part is asserted only at
-  // the cursor rings and the picked slots, because at all 128 slots it stalls the solvers. A clear of every slot without such a move follows
-  // cfg_clear or the reset, which leave every buffer fresh and the pipeline empty.
+  // the cursor rings and the picked slots, because at all 128 slots it stalls the solvers. A
+  // clear of every slot without such a move follows cfg_clear or the reset, which leave every
+  // buffer fresh and the pipeline empty.
   always @(*) begin
+    held_clear = 1'b1;
     if (previous_advance[7])
-      assert (clear_all);
+      `HOLDS(held_clear, clear_all)
     else if (clear_all)
-      assert (from_pick == 4'd0 && phase == 8'd0 && !fetch_valid && !scan_valid && !search_valid && !read_pick);
+      `HOLDS(held_clear, from_pick == 4'd0 && phase == 8'd0 && !fetch_valid && !scan_valid && !search_valid && !read_pick)
     if (!previous_advance[7])
       for (int j = 0; j < 4; j++) begin
         logic [6:0] ring;
         ring = cursor_ring[7*(3-j) +: 7];
-        assert (clear_entered[ring] == (ring - previous_newest_low[6:0] - 7'd1 < previous_advance[6:0]));
+        `HOLDS(held_clear, clear_entered[ring] == (ring - previous_newest_low[6:0] - 7'd1 < previous_advance[6:0]))
       end
     if (!previous_advance[7] && read_pick)
-      assert (clear_entered[read_slot] == (read_slot - previous_newest_low[6:0] - 7'd1 < previous_advance[6:0]));
+      `HOLDS(held_clear, clear_entered[read_slot] == (read_slot - previous_newest_low[6:0] - 7'd1 < previous_advance[6:0]))
     if (!previous_advance[7] && search_valid && search_enable && search_found)
-      assert (clear_entered[search_slot] == (search_slot - previous_newest_low[6:0] - 7'd1 < previous_advance[6:0]));
+      `HOLDS(held_clear, clear_entered[search_slot] == (search_slot - previous_newest_low[6:0] - 7'd1 < previous_advance[6:0]))
   end
 
   // The valid entries run from the head to the tail.
@@ -94,9 +119,10 @@ module cursor_ring_mark (
   assign occupied = lap_distance(table_head, table_tail);
 
   always @(*) begin
-    assert (occupied <= 2'd2);
+    held_table = 1'b1;
+    `HOLDS(held_table, occupied <= 2'd2)
     for (int k = 0; k < 2; k++) begin
-      assert (table_valid[k] == ((k[0] ^ table_head[0]) < occupied));
+      `HOLDS(held_table, table_valid[k] == ((k[0] ^ table_head[0]) < occupied))
     end
   end
 
@@ -258,9 +284,10 @@ module cursor_ring_mark (
   // entry does not end there unless the scan is empty. A search from the next slot then finds
   // the same slot as the variant's.
   always @(*) begin
+    held_scan = 1'b1;
     if (scan_valid && !scan_fresh && from_pick[scan_buffer] && !cursor_far) begin
-      assert (scan_row[cursor_ring_now]);
-      assert (scan_empty || scan_end_ring != cursor_ring_now);
+      `HOLDS(held_scan, scan_row[cursor_ring_now])
+      `HOLDS(held_scan, scan_empty || scan_end_ring != cursor_ring_now)
     end
   end
 
@@ -269,44 +296,46 @@ module cursor_ring_mark (
   // in the fetch, scan, search or read stage works on the valid entry at its position and in
   // its phase, and no buffer has left, or is leaving, the entry at its position or any after it.
   always @(*) begin
+    held_positions = 1'b1;
     for (int j = 0; j < 4; j++) begin
       logic [1:0] place;
       place = position[2*(3-j) +: 2];
-      assert (lap_distance(table_head, place) <= occupied);
+      `HOLDS(held_positions, lap_distance(table_head, place) <= occupied)
       if (lap_distance(table_head, place) == occupied)
-        assert (phase[2*(3-j) +: 2] == 2'd0);
+        `HOLDS(held_positions, phase[2*(3-j) +: 2] == 2'd0)
       for (int k = 0; k < 2; k++) begin
         if ((k[0] ^ table_head[0]) < occupied && (k[0] ^ table_head[0]) >= lap_distance(table_head, place))
-          assert (!entry_done[4*k + j] && !leave_entry[4*k + j]);
+          `HOLDS(held_positions, !entry_done[4*k + j] && !leave_entry[4*k + j])
       end
       if ((fetch_valid && fetch_buffer == 2'(j)) || (scan_valid && scan_buffer == 2'(j)) || (search_valid && search_buffer == 2'(j)))
-        assert (lap_distance(table_head, place) < occupied && table_mask[4*place[0] + j]);
+        `HOLDS(held_positions, lap_distance(table_head, place) < occupied && table_mask[4*place[0] + j])
       if (fetch_valid && fetch_buffer == 2'(j))
-        assert (fetch_entry == place && fetch_fresh == (phase[2*(3-j) +: 2] == 2'd0));
+        `HOLDS(held_positions, fetch_entry == place && fetch_fresh == (phase[2*(3-j) +: 2] == 2'd0))
       if (scan_valid && scan_buffer == 2'(j))
-        assert (scan_entry == place && scan_fresh == (phase[2*(3-j) +: 2] == 2'd0));
+        `HOLDS(held_positions, scan_entry == place && scan_fresh == (phase[2*(3-j) +: 2] == 2'd0))
       if (search_valid && search_buffer == 2'(j))
-        assert (search_entry == place);
+        `HOLDS(held_positions, search_entry == place)
       if (read_pick && read_buffer == 2'(j))
-        assert (phase[2*(3-j) +: 2] == 2'd1 && lap_distance(table_head, place) < occupied && table_mask[4*place[0] + j]);
+        `HOLDS(held_positions, phase[2*(3-j) +: 2] == 2'd1 && lap_distance(table_head, place) < occupied && table_mask[4*place[0] + j])
     end
   end
 
   // PIPELINE
   // A buffer is in at most one of the fetch, scan, search and read stages.
   always @(*) begin
+    held_pipeline = 1'b1;
     if (fetch_valid && scan_valid)
-      assert (fetch_buffer != scan_buffer);
+      `HOLDS(held_pipeline, fetch_buffer != scan_buffer)
     if (fetch_valid && search_valid)
-      assert (fetch_buffer != search_buffer);
+      `HOLDS(held_pipeline, fetch_buffer != search_buffer)
     if (scan_valid && search_valid)
-      assert (scan_buffer != search_buffer);
+      `HOLDS(held_pipeline, scan_buffer != search_buffer)
     if (read_pick && fetch_valid)
-      assert (read_buffer != fetch_buffer);
+      `HOLDS(held_pipeline, read_buffer != fetch_buffer)
     if (read_pick && scan_valid)
-      assert (read_buffer != scan_buffer);
+      `HOLDS(held_pipeline, read_buffer != scan_buffer)
     if (read_pick && search_valid)
-      assert (read_buffer != search_buffer);
+      `HOLDS(held_pipeline, read_buffer != search_buffer)
   end
 
   // SCAN, SEARCH AND READ STAGES
@@ -319,6 +348,7 @@ module cursor_ring_mark (
   assign last_newest = previous_newest_low[6:0];
 
   always @(*) begin
+    held_scan_stage = 1'b1;
     if (scan_valid) begin
       logic [7:0] distance;
       logic [1:0] place;
@@ -327,30 +357,31 @@ module cursor_ring_mark (
       place = position[2*(3-scan_buffer) +: 2];
       ring_from_pick = from_pick[scan_buffer];
       if (!scan_end_distance[7]) begin
-        assert (scan_end_ring + scan_end_distance[6:0] == last_newest);
+        `HOLDS(held_scan_stage, scan_end_ring + scan_end_distance[6:0] == last_newest)
         if (!previous_advance[7])
-          assert (end_distance[9*place[0] +: 9] <= {1'b0, scan_end_distance} + {1'b0, previous_advance});
+          `HOLDS(held_scan_stage, end_distance[9*place[0] +: 9] <= {1'b0, scan_end_distance} + {1'b0, previous_advance})
       end
       if (scan_fresh && !scan_start_cursor[7]) begin
-        assert (scan_start_ring + scan_start_cursor[6:0] == last_newest + 7'd1);
-        assert (scan_end_distance < scan_start_cursor);
+        `HOLDS(held_scan_stage, scan_start_ring + scan_start_cursor[6:0] == last_newest + 7'd1)
+        `HOLDS(held_scan_stage, scan_end_distance < scan_start_cursor)
       end
       if (!scan_fresh && !distance[7]) begin
-        assert (scan_end_distance <= distance);
-        assert (!remaining[3-scan_buffer] || scan_end_distance < distance);
+        `HOLDS(held_scan_stage, scan_end_distance <= distance)
+        `HOLDS(held_scan_stage, !remaining[3-scan_buffer] || scan_end_distance < distance)
       end
     end
   end
 
   always @(*) begin
+    held_search_stage = 1'b1;
     if (search_valid)
-      assert (search_end_ring == range_upper);
+      `HOLDS(held_search_stage, search_end_ring == range_upper)
     if (search_valid && !search_end_distance[7]) begin
       logic [1:0] place;
       place = position[2*(3-search_buffer) +: 2];
-      assert (search_end_ring + search_end_distance[6:0] == last_newest);
+      `HOLDS(held_search_stage, search_end_ring + search_end_distance[6:0] == last_newest)
       if (!previous_advance[7])
-        assert (end_distance[9*place[0] +: 9] <= {1'b0, search_end_distance} + {1'b0, previous_advance});
+        `HOLDS(held_search_stage, end_distance[9*place[0] +: 9] <= {1'b0, search_end_distance} + {1'b0, previous_advance})
     end
     if (search_valid && search_enable) begin
       logic [6:0] lower_distance;
@@ -359,17 +390,17 @@ module cursor_ring_mark (
       lower_distance = last_newest - range_lower;
       upper_distance = last_newest - range_upper;
       place = position[2*(3-search_buffer) +: 2];
-      assert (lower_distance >= upper_distance);
+      `HOLDS(held_search_stage, lower_distance >= upper_distance)
       if (!previous_advance[7])
-        assert (end_distance[9*place[0] +: 9] <= {2'd0, upper_distance} + {1'b0, previous_advance});
+        `HOLDS(held_search_stage, end_distance[9*place[0] +: 9] <= {2'd0, upper_distance} + {1'b0, previous_advance})
     end
     if (read_pick && !read_distance[7]) begin
       logic [1:0] place;
       place = position[2*(3-read_buffer) +: 2];
-      assert (read_slot + read_distance[6:0] == newest_low);
-      assert (fetched[128*read_buffer + read_slot]);
-      assert (end_distance[9*place[0] +: 9] <= {1'b0, read_distance});
-      assert (!remaining[3-read_buffer] || end_distance[9*place[0] +: 9] < {1'b0, read_distance});
+      `HOLDS(held_search_stage, read_slot + read_distance[6:0] == newest_low)
+      `HOLDS(held_search_stage, fetched[128*read_buffer + read_slot])
+      `HOLDS(held_search_stage, end_distance[9*place[0] +: 9] <= {1'b0, read_distance})
+      `HOLDS(held_search_stage, !remaining[3-read_buffer] || end_distance[9*place[0] +: 9] < {1'b0, read_distance})
     end
   end
 
@@ -379,9 +410,9 @@ module cursor_ring_mark (
   // valid entry that it has not left. Its cursor and ring agree with E of the last cycle, one
   // slot lower after a pick in the variant, and the entry ends at or after the cursor's slot,
   // or after it while slots remain. A cursor resting on a picked slot within the history finds
-  // that slot marked. These are meant to make the scan property inductive, which they do not
-  // yet.
+  // that slot marked.
   always @(*) begin
+    held_buffers = 1'b1;
     for (int j = 0; j < 4; j++) begin
       logic [7:0] distance;
       logic [6:0] ring;
@@ -396,19 +427,21 @@ module cursor_ring_mark (
       end_now = end_distance[9*place[0] +: 9];
       active = phase[2*(3-j) +: 2] != 2'd0 && !(read_pick && read_buffer == 2'(j));
       if (from_pick[j])
-        assert (phase[2*(3-j) +: 2] == 2'd1);
+        `HOLDS(held_buffers, phase[2*(3-j) +: 2] == 2'd1)
       if (active) begin
-        assert (table_valid[place[0]] && table_mask[4*place[0] + j] && !entry_done[4*place[0] + j]);
+        `HOLDS(held_buffers, table_valid[place[0]] && table_mask[4*place[0] + j] && !entry_done[4*place[0] + j])
         if (!distance[7])
-          assert (ring + distance[6:0] + 7'(from_pick[j]) == previous_newest_low[6:0] + 7'd1);
+          `HOLDS(held_buffers, ring + distance[6:0] + 7'(from_pick[j]) == previous_newest_low[6:0] + 7'd1)
         if (distance_now < 9'd128) begin
-          assert (end_now <= distance_now);
-          assert (!remaining[3-j] || end_now < distance_now);
+          `HOLDS(held_buffers, end_now <= distance_now)
+          `HOLDS(held_buffers, !remaining[3-j] || end_now < distance_now)
         end
       end
       if (from_pick[j] && !distance[7])
-        assert (fetched[128*j + ring]);
+        `HOLDS(held_buffers, fetched[128*j + ring])
     end
   end
 
 endmodule
+
+`undef HOLDS

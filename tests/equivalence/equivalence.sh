@@ -35,6 +35,7 @@ shared_inputs=
 more_tops=
 exposed=
 prover=pdr
+step_frames=
 seconds=600
 case $check in
   axi_read_valid)
@@ -59,7 +60,12 @@ case $check in
       prover="scorr; orpos; bmc3 -F 8; ind -F 8"
       multiclock=on
     fi ;;
+  # pdr, and one induction step over all assertions of cursor_ring_mark, stay undecided past
+  # 600 s. Its harness guards every assertion with the last cycle's, so that each assertion is
+  # proved by an induction step of its own, after a bounded check from reset.
   cursor_ring_mark)
+    prover="bmc3 -F 8"
+    step_frames=2
     module=drr_issue_group
     sources="rtl/drr_pkg.sv rtl/drr_issue_group.sv rtl/drr_slot_search.sv rtl/drr_ring_range.sv"
     mutant=tests/cases/mutant_cursor_ring_step.patch
@@ -170,15 +176,30 @@ model=$work/proof/model/design_aiger.aig
 
 # PROOF
 timeout $seconds yosys-abc -c "read_aiger $model; fold; strash; $prover" > $work/abc.log 2>&1 || true
+steps=0
+proved_steps=0
+if [ -n "$step_frames" ] && grep -q "^No output asserted in $(grep -o 'bmc3 -F [0-9]*' <<< "$prover" | cut -d ' ' -f 3) frames" $work/abc.log; then
+  steps=$(yosys-abc -c "read_aiger $model; fold; print_stats" | sed -n 's/.*i\/o = *[0-9]*\/ *\([0-9]*\).*/\1/p')
+  [ "${steps:-0}" -gt 0 ] || fail "$check: no assertion found in $model"
+  for ((output = 0; output < steps; output++)); do
+    printf 'read_aiger %s; fold; cone -O %d; strash; ind -F %d; ' $model $output $step_frames
+  done > $work/steps.abc
+  timeout $((seconds > SECONDS - start ? seconds - (SECONDS - start) : 1)) yosys-abc -f $work/steps.abc > $work/steps.log 2>&1 || true
+  proved_steps=$(grep -c '^Networks are equivalent' $work/steps.log) || true
+fi
 
 # RESULT
 elapsed="$((SECONDS - start)) s"
-if grep -q '^Property proved' $work/abc.log ||
+if [ -n "$step_frames" ] && [ $steps -gt 0 ] && [ $proved_steps -eq $steps ]; then
+  echo "EQUIVALENCE PASS: $check holds for $(basename $patch_file .patch), $steps induction steps of $step_frames frames ($elapsed)"
+elif [ -z "$step_frames" ] && { grep -q '^Property proved' $work/abc.log ||
    { grep -q "^No output asserted in $(grep -o 'ind -F [0-9]*' <<< "$prover" | cut -d ' ' -f 3) frames" $work/abc.log &&
-     grep -q '^Networks are equivalent' $work/abc.log; }; then
+     grep -q '^Networks are equivalent' $work/abc.log; }; }; then
   echo "EQUIVALENCE PASS: $check holds for $(basename $patch_file .patch) ($elapsed)"
 elif frame=$(grep -o 'was asserted in frame [0-9]*' $work/abc.log); then
   fail "$check fails for $(basename $patch_file .patch): the property $frame ($elapsed), see $work/abc.log"
+elif [ -n "$step_frames" ] && [ $steps -gt 0 ]; then
+  fail "$check: $proved_steps of $steps induction steps proved, the rest undecided after $elapsed, see $work/steps.log"
 else
   fail "$check: the proof is undecided after $elapsed, see $work/abc.log"
 fi

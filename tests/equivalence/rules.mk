@@ -6,12 +6,21 @@
 #   make equivalence-fifo_read_reset_walk EQUIVALENCE_CASE=tests/cases/fifo_read_pointer_no_step.patch
 #   make equivalence-queue_memory_bound EQUIVALENCE_CASE=tests/cases/queue_take_empty_head.patch
 #   make equivalence-queue_memory EQUIVALENCE_CASE=tests/cases/queue_idle_write_oldest.patch
-# cursor_ring_mark is still undecided, so it fails.
+#   make equivalence-cursor_ring_mark EQUIVALENCE_CASE=tests/cases/pick_marks_next_slot.patch
+# make equivalence-cursor_ring_mark-bad runs the last of these, and fails unless the check finds
+# a counterexample.
 EQUIVALENCE_CHECKS := axi_read_valid fifo_read_reset_walk fifo_read_reset queue_memory_bound queue_memory cursor_ring_mark
 EQUIVALENCE_CASE ?=
 
-.PHONY: equivalence $(EQUIVALENCE_CHECKS:%=equivalence-%)
+.PHONY: equivalence $(EQUIVALENCE_CHECKS:%=equivalence-%) equivalence-cursor_ring_mark-bad
 equivalence: $(EQUIVALENCE_CHECKS:%=equivalence-%)
 
 $(EQUIVALENCE_CHECKS:%=equivalence-%): equivalence-%:
 	tests/equivalence/equivalence.sh $* $(if $(EQUIVALENCE_CASE),--case $(EQUIVALENCE_CASE))
+
+equivalence-cursor_ring_mark-bad:
+	@mkdir -p build/own_checks
+	tests/equivalence/equivalence.sh cursor_ring_mark --case tests/cases/pick_marks_next_slot.patch \
+	  | tee build/own_checks/cursor_ring_mark_bad.log || true
+	grep -q '^EQUIVALENCE FAIL: cursor_ring_mark fails for pick_marks_next_slot: the property was asserted' \
+	  build/own_checks/cursor_ring_mark_bad.log || { echo "cursor_ring_mark found no counterexample on its bad input" >&2; exit 1; }
