@@ -128,7 +128,7 @@ module cursor_ring_mark (
 
   // VARIANT GROUP
   // The slot search is cut. Its result is free, but a found slot lies in the ring range that
-  // the scan gave it, as the search's own result does.
+  // the scan gave it, which the check slot_search_range proves on the search itself.
   logic          port1_select;
   logic [8:0]    port1_address;
   logic          search_valid;

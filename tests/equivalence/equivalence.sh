@@ -9,7 +9,7 @@ fail() {
 trap 'fail "line $LINENO stopped on: $BASH_COMMAND"' ERR
 
 check=${1:-}
-[ -n "$check" ] || fail "no check named (checks: axi_read_valid, cursor_ring_mark, fifo_read_reset, fifo_read_reset_walk, queue_memory, queue_memory_bound)"
+[ -n "$check" ] || fail "no check named (checks: axi_read_valid, cursor_ring_mark, fifo_read_reset, fifo_read_reset_walk, queue_memory, queue_memory_bound, slot_search_range)"
 shift
 work=
 case_patch=
@@ -75,6 +75,11 @@ case $check in
     exposed=$(for wire in scan_valid scan_buffer scan_fresh scan_row cursor_ring_now history_first cursor_far scan_end_ring scan_empty search_enable finish read_pick read_buffer fetch_valid fetch_buffer fetch_fresh fetch_entry scan_end_distance scan_start_cursor scan_start_ring search_end_distance search_end_ring read_slot read_distance scan_entry search_entry cursor cursor_ring remaining position phase fetched*; do printf 'w:%s ' $wire; done)
     cut="w:in_range w:found_slot"
     memories=map ;;
+  # The lemma on the search that cursor_ring_mark cuts, on the copy built with the mutant.
+  slot_search_range)
+    module=drr_slot_search
+    sources="rtl/drr_pkg.sv rtl/drr_issue_group.sv rtl/drr_slot_search.sv rtl/drr_ring_range.sv"
+    mutant=tests/cases/mutant_cursor_ring_step.patch ;;
   fifo_read_reset | fifo_read_reset_walk)
     module=drr_async_fifo
     sources="rtl/drr_async_fifo.sv rtl/drr_sync.sv rtl/drr_reset_sync.sv rtl/drr_clock_gate.sv"

@@ -6,10 +6,11 @@
 #   make equivalence-fifo_read_reset_walk EQUIVALENCE_CASE=tests/cases/fifo_read_pointer_no_step.patch
 #   make equivalence-queue_memory_bound EQUIVALENCE_CASE=tests/cases/queue_take_empty_head.patch
 #   make equivalence-queue_memory EQUIVALENCE_CASE=tests/cases/queue_idle_write_oldest.patch
+#   make equivalence-slot_search_range EQUIVALENCE_CASE=tests/cases/search_range_open_above.patch
 #   make equivalence-cursor_ring_mark EQUIVALENCE_CASE=tests/cases/pick_marks_next_slot.patch
 # make equivalence-cursor_ring_mark-bad runs the last of these, and fails unless the check finds
 # a counterexample.
-EQUIVALENCE_CHECKS := axi_read_valid fifo_read_reset_walk fifo_read_reset queue_memory_bound queue_memory cursor_ring_mark
+EQUIVALENCE_CHECKS := axi_read_valid fifo_read_reset_walk fifo_read_reset queue_memory_bound queue_memory slot_search_range cursor_ring_mark
 EQUIVALENCE_CASE ?=
 
 .PHONY: equivalence $(EQUIVALENCE_CHECKS:%=equivalence-%) equivalence-cursor_ring_mark-bad
