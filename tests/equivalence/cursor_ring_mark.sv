@@ -36,9 +36,10 @@ module cursor_ring_mark (
   logic held_scan_stage;
   logic held_search_stage;
   logic held_buffers;
+  logic held_compare;
 
   always_ff @(posedge clk) begin
-    missed <= !(held_history && held_clear && held_table && held_scan && held_positions && held_pipeline && held_scan_stage && held_search_stage && held_buffers);
+    missed <= !(held_history && held_clear && held_table && held_scan && held_positions && held_pipeline && held_scan_stage && held_search_stage && held_buffers && held_compare);
   end
 
   // TABLE AND HISTORY
@@ -170,6 +171,25 @@ module cursor_ring_mark (
   logic [1:0]    fetch_entry;
   logic [1:0]    scan_entry;
   logic [1:0]    search_entry;
+  logic [3:0]    dropped;
+  logic [27:0]   outstanding;
+  logic [1:0]    last_buffer;
+  logic          search_remaining;
+  logic          search_gone;
+  logic          read_count;
+  logic [13:0]   read_scan_newest;
+  logic [7:0]    read_search_advance;
+  logic [31:0]   descriptor;
+  logic          check_pick;
+  logic          check_count;
+  logic [1:0]    check_buffer;
+  logic [6:0]    check_slot_high;
+  logic [7:0]    check_distance;
+  logic          queue_return;
+  logic          finish_pulse;
+  logic          finish_left;
+  logic          finish_entry;
+  logic [1:0]    finish_buffer;
 
   drr_issue_group_variant u_group (
     .clk                (clk),
@@ -235,6 +255,25 @@ module cursor_ring_mark (
     .remaining          (remaining),
     .position           (position),
     .phase              (phase),
+    .dropped            (dropped),
+    .outstanding        (outstanding),
+    .last_buffer        (last_buffer),
+    .search_remaining   (search_remaining),
+    .search_gone        (search_gone),
+    .read_count         (read_count),
+    .read_scan_newest   (read_scan_newest),
+    .read_search_advance(read_search_advance),
+    .descriptor         (descriptor),
+    .check_pick         (check_pick),
+    .check_count        (check_count),
+    .check_buffer       (check_buffer),
+    .check_slot_high    (check_slot_high),
+    .check_distance     (check_distance),
+    .queue_return       (queue_return),
+    .finish_pulse       (finish_pulse),
+    .finish_left        (finish_left),
+    .finish_entry       (finish_entry),
+    .finish_buffer      (finish_buffer),
     .\fetched[0]        (fetched[128*0 +: 128]),
     .\fetched[1]        (fetched[128*1 +: 128]),
     .\fetched[2]        (fetched[128*2 +: 128]),
@@ -257,6 +296,199 @@ module cursor_ring_mark (
         assume (search_slot >= range_lower || search_slot <= range_upper);
       else
         assume (search_slot >= range_lower && search_slot <= range_upper);
+    end
+  end
+
+  // ORIGINAL GROUP
+  // The original group runs beside the variant on the same inputs, and its search is cut too.
+  // It gives the variant's result when both searches started from ends that slot_search_range
+  // proves to give the same result: equal inputs, or the original one slot above a marked
+  // lower slot of the variant that is not the upper end.
+  logic          original_port1_select;
+  logic [8:0]    original_port1_address;
+  logic          original_search_valid;
+  logic [1:0]    original_search_buffer;
+  logic          original_queue_write;
+  logic [1:0]    original_queue_write_buffer;
+  logic [31:0]   original_queue_write_word;
+  logic          original_event_drop;
+  logic          original_event_invalid;
+  logic          original_scan_valid;
+  logic [1:0]    original_scan_buffer;
+  logic          original_scan_fresh;
+  logic [127:0]  original_scan_row;
+  logic [6:0]    original_cursor_ring_now;
+  logic [6:0]    original_history_first;
+  logic          original_cursor_far;
+  logic [6:0]    original_scan_end_ring;
+  logic          original_scan_empty;
+  logic          original_search_enable;
+  logic          original_finish;
+  logic          original_read_pick;
+  logic [1:0]    original_read_buffer;
+  logic [31:0]   original_cursor;
+  logic [27:0]   original_cursor_ring;
+  logic [3:0]    original_remaining;
+  logic [7:0]    original_position;
+  logic [7:0]    original_phase;
+  logic [511:0]  original_fetched;
+  logic          original_fetch_valid;
+  logic [1:0]    original_fetch_buffer;
+  logic          original_fetch_fresh;
+  logic [7:0]    original_scan_end_distance;
+  logic [7:0]    original_scan_start_cursor;
+  logic [6:0]    original_scan_start_ring;
+  logic [6:0]    original_read_slot;
+  logic [7:0]    original_search_end_distance;
+  logic [6:0]    original_search_end_ring;
+  logic [7:0]    original_read_distance;
+  logic [1:0]    original_fetch_entry;
+  logic [1:0]    original_scan_entry;
+  logic [1:0]    original_search_entry;
+  logic [3:0]    original_dropped;
+  logic [27:0]   original_outstanding;
+  logic [1:0]    original_last_buffer;
+  logic          original_search_remaining;
+  logic          original_search_gone;
+  logic          original_read_count;
+  logic [13:0]   original_read_scan_newest;
+  logic [7:0]    original_read_search_advance;
+  logic [31:0]   original_descriptor;
+  logic          original_check_pick;
+  logic          original_check_count;
+  logic [1:0]    original_check_buffer;
+  logic [6:0]    original_check_slot_high;
+  logic [7:0]    original_check_distance;
+  logic          original_queue_return;
+  logic          original_finish_pulse;
+  logic          original_finish_left;
+  logic          original_finish_entry;
+  logic [1:0]    original_finish_buffer;
+  logic [1:0]    original_close_entry;
+  logic [7:0]    original_leave_entry;
+  logic          original_found;
+  logic [6:0]    original_slot;
+
+  drr_issue_group u_original (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .cfg_clear          (cfg_clear),
+    .table_valid        (table_valid),
+    .table_mask         (table_mask),
+    .table_head         (table_head),
+    .table_tail         (table_tail),
+    .start_low          (start_low),
+    .start_same         (start_same),
+    .start_previous     (start_previous),
+    .end_low            (end_low),
+    .end_same           (end_same),
+    .end_previous       (end_previous),
+    .close_entry        (original_close_entry),
+    .leave_entry        (original_leave_entry),
+    .newest_low         (newest_low),
+    .previous_newest_low(previous_newest_low),
+    .age_valid          (age_valid),
+    .advance            (advance),
+    .previous_advance   (previous_advance),
+    .clear              (clear),
+    .port1_select       (original_port1_select),
+    .port1_address      (original_port1_address),
+    .port1_read_data    (port1_read_data),
+    .search_valid       (original_search_valid),
+    .search_buffer      (original_search_buffer),
+    .queue_write        (original_queue_write),
+    .queue_write_buffer (original_queue_write_buffer),
+    .queue_write_word   (original_queue_write_word),
+    .queue_release      (queue_release),
+    .event_drop         (original_event_drop),
+    .event_invalid      (original_event_invalid),
+    .scan_valid         (original_scan_valid),
+    .scan_buffer        (original_scan_buffer),
+    .scan_fresh         (original_scan_fresh),
+    .scan_row           (original_scan_row),
+    .cursor_ring_now    (original_cursor_ring_now),
+    .history_first      (original_history_first),
+    .cursor_far         (original_cursor_far),
+    .scan_end_ring      (original_scan_end_ring),
+    .scan_empty         (original_scan_empty),
+    .search_enable      (original_search_enable),
+    .finish             (original_finish),
+    .read_pick          (original_read_pick),
+    .read_buffer        (original_read_buffer),
+    .fetch_valid        (original_fetch_valid),
+    .fetch_buffer       (original_fetch_buffer),
+    .fetch_fresh        (original_fetch_fresh),
+    .scan_end_distance  (original_scan_end_distance),
+    .scan_start_cursor  (original_scan_start_cursor),
+    .scan_start_ring    (original_scan_start_ring),
+    .read_slot          (original_read_slot),
+    .search_end_distance(original_search_end_distance),
+    .search_end_ring    (original_search_end_ring),
+    .read_distance      (original_read_distance),
+    .fetch_entry        (original_fetch_entry),
+    .scan_entry         (original_scan_entry),
+    .search_entry       (original_search_entry),
+    .cursor             (original_cursor),
+    .cursor_ring        (original_cursor_ring),
+    .remaining          (original_remaining),
+    .position           (original_position),
+    .phase              (original_phase),
+    .dropped            (original_dropped),
+    .outstanding        (original_outstanding),
+    .last_buffer        (original_last_buffer),
+    .search_remaining   (original_search_remaining),
+    .search_gone        (original_search_gone),
+    .read_count         (original_read_count),
+    .read_scan_newest   (original_read_scan_newest),
+    .read_search_advance(original_read_search_advance),
+    .descriptor         (original_descriptor),
+    .check_pick         (original_check_pick),
+    .check_count        (original_check_count),
+    .check_buffer       (original_check_buffer),
+    .check_slot_high    (original_check_slot_high),
+    .check_distance     (original_check_distance),
+    .queue_return       (original_queue_return),
+    .finish_pulse       (original_finish_pulse),
+    .finish_left        (original_finish_left),
+    .finish_entry       (original_finish_entry),
+    .finish_buffer      (original_finish_buffer),
+    .\fetched[0]        (original_fetched[128*0 +: 128]),
+    .\fetched[1]        (original_fetched[128*1 +: 128]),
+    .\fetched[2]        (original_fetched[128*2 +: 128]),
+    .\fetched[3]        (original_fetched[128*3 +: 128]),
+    .in_range           (original_found),
+    .found_slot         (original_slot)
+  );
+
+  logic same_search;
+
+  always_ff @(posedge clk) begin
+    same_search <= original_scan_row == scan_row && original_scan_end_ring == scan_end_ring && original_history_first == history_first && original_cursor_far == cursor_far
+                   && (cursor_far || original_cursor_ring_now == cursor_ring_now || (original_cursor_ring_now == cursor_ring_now + 7'd1 && scan_row[cursor_ring_now] && cursor_ring_now != scan_end_ring));
+  end
+
+  always @(*) begin
+    if (same_search)
+      assume (original_found == search_found && (!search_found || original_slot == search_slot));
+  end
+
+  // RING OFFSET
+  // The original's cursor ring stands one slot above the variant's from a pick until a finish
+  // that stays in the entry writes both rings again. Unlike from_pick, a leave and cfg_clear
+  // keep it, because they leave the rings as they are.
+  logic [3:0] ring_offset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_offset <= '0;
+    end else if (!cfg_clear) begin
+      for (int j = 0; j < 4; j++) begin
+        if (read_pick && read_buffer == 2'(j)) begin
+          ring_offset[j] <= 1'b1;
+        end else if (finish && search_buffer == 2'(j) && phase[2*(3-j) +: 2] != 2'd3) begin
+          ring_offset[j] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -440,6 +672,80 @@ module cursor_ring_mark (
       if (from_pick[j] && !distance[7])
         `HOLDS(held_buffers, fetched[128*j + ring])
     end
+  end
+
+  // COMPARISON
+  // The two groups hold the same state, except that the original's cursor ring is one slot
+  // above after a pick, and that slots and distances taken from a search that picked nothing
+  // may differ. A search that was enabled started from ends that give the same result, so the
+  // ports agree.
+  always @(*) begin
+    held_compare = 1'b1;
+    `HOLDS(held_compare, original_position == position)
+    `HOLDS(held_compare, original_phase == phase)
+    `HOLDS(held_compare, original_cursor == cursor)
+    `HOLDS(held_compare, original_remaining == remaining)
+    `HOLDS(held_compare, original_dropped == dropped)
+    `HOLDS(held_compare, original_outstanding == outstanding)
+    `HOLDS(held_compare, original_fetched == fetched)
+    `HOLDS(held_compare, original_fetch_valid == fetch_valid)
+    `HOLDS(held_compare, original_fetch_buffer == fetch_buffer)
+    `HOLDS(held_compare, original_fetch_entry == fetch_entry)
+    `HOLDS(held_compare, original_fetch_fresh == fetch_fresh)
+    `HOLDS(held_compare, original_last_buffer == last_buffer)
+    `HOLDS(held_compare, original_scan_valid == scan_valid)
+    `HOLDS(held_compare, original_scan_buffer == scan_buffer)
+    `HOLDS(held_compare, original_scan_entry == scan_entry)
+    `HOLDS(held_compare, original_scan_fresh == scan_fresh)
+    `HOLDS(held_compare, original_scan_start_cursor == scan_start_cursor)
+    `HOLDS(held_compare, original_scan_start_ring == scan_start_ring)
+    `HOLDS(held_compare, original_scan_end_ring == scan_end_ring)
+    `HOLDS(held_compare, original_scan_end_distance == scan_end_distance)
+    `HOLDS(held_compare, original_scan_row == scan_row)
+    `HOLDS(held_compare, original_search_valid == search_valid)
+    `HOLDS(held_compare, original_search_buffer == search_buffer)
+    `HOLDS(held_compare, original_search_entry == search_entry)
+    `HOLDS(held_compare, original_search_enable == search_enable)
+    `HOLDS(held_compare, original_search_remaining == search_remaining)
+    `HOLDS(held_compare, original_search_gone == search_gone)
+    `HOLDS(held_compare, original_search_end_distance == search_end_distance)
+    `HOLDS(held_compare, original_search_end_ring == search_end_ring)
+    `HOLDS(held_compare, original_read_pick == read_pick)
+    `HOLDS(held_compare, original_read_count == read_count)
+    `HOLDS(held_compare, original_read_buffer == read_buffer)
+    `HOLDS(held_compare, original_read_scan_newest == read_scan_newest)
+    `HOLDS(held_compare, original_read_search_advance == read_search_advance)
+    `HOLDS(held_compare, original_descriptor == descriptor)
+    `HOLDS(held_compare, original_check_pick == check_pick)
+    `HOLDS(held_compare, original_check_count == check_count)
+    `HOLDS(held_compare, original_check_buffer == check_buffer)
+    `HOLDS(held_compare, original_queue_write == queue_write)
+    `HOLDS(held_compare, original_queue_return == queue_return)
+    `HOLDS(held_compare, original_queue_write_buffer == queue_write_buffer)
+    `HOLDS(held_compare, original_event_drop == event_drop)
+    `HOLDS(held_compare, original_event_invalid == event_invalid)
+    `HOLDS(held_compare, original_finish_pulse == finish_pulse)
+    `HOLDS(held_compare, original_finish_left == finish_left)
+    `HOLDS(held_compare, original_finish_entry == finish_entry)
+    `HOLDS(held_compare, original_finish_buffer == finish_buffer)
+    `HOLDS(held_compare, original_close_entry == close_entry)
+    `HOLDS(held_compare, original_leave_entry == leave_entry)
+    for (int j = 0; j < 4; j++) begin
+      `HOLDS(held_compare, original_cursor_ring[7*(3-j) +: 7] == cursor_ring[7*(3-j) +: 7] + 7'(ring_offset[j]))
+      if (phase[2*(3-j) +: 2] != 2'd0 && !(read_pick && read_buffer == 2'(j)))
+        `HOLDS(held_compare, ring_offset[j] == from_pick[j])
+    end
+    if (read_pick)
+      `HOLDS(held_compare, original_read_slot == read_slot)
+    if (check_pick)
+      `HOLDS(held_compare, original_check_slot_high == check_slot_high && original_check_distance == check_distance)
+    if (queue_write)
+      `HOLDS(held_compare, original_queue_write_word == queue_write_word)
+    if (search_valid && search_enable)
+      `HOLDS(held_compare, same_search)
+    `HOLDS(held_compare, original_port1_select == port1_select)
+    if (port1_select)
+      `HOLDS(held_compare, original_port1_address == port1_address)
   end
 
 endmodule

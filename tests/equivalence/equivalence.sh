@@ -60,9 +60,10 @@ case $check in
       prover="scorr; orpos; bmc3 -F 8; ind -F 8"
       multiclock=on
     fi ;;
-  # pdr, and one induction step over all assertions of cursor_ring_mark, stay undecided past
-  # 600 s. Its harness guards every assertion with the last cycle's, so that each assertion is
-  # proved by an induction step of its own, after a bounded check from reset.
+  # cursor_ring_mark runs the original group beside the mutant's, with both searches cut. pdr,
+  # and one induction step over all of its assertions, stay undecided past 600 s. The harness
+  # guards every assertion with the last cycle's, so that each assertion is proved by an
+  # induction step of its own, after a bounded check from reset.
   cursor_ring_mark)
     prover="bmc3 -F 8"
     step_frames=2
@@ -72,8 +73,8 @@ case $check in
     parameters="-G WINDOW_ENTRIES=2"
     more_tops="drr_ring_range"
     environment=tests/equivalence/issue_group_environment.sv
-    exposed=$(for wire in scan_valid scan_buffer scan_fresh scan_row cursor_ring_now history_first cursor_far scan_end_ring scan_empty search_enable finish read_pick read_buffer fetch_valid fetch_buffer fetch_fresh fetch_entry scan_end_distance scan_start_cursor scan_start_ring search_end_distance search_end_ring read_slot read_distance scan_entry search_entry cursor cursor_ring remaining position phase fetched*; do printf 'w:%s ' $wire; done)
-    cut="w:in_range w:found_slot"
+    shared_exposed=$(for wire in scan_valid scan_buffer scan_fresh scan_row cursor_ring_now history_first cursor_far scan_end_ring scan_empty search_enable finish read_pick read_buffer fetch_valid fetch_buffer fetch_fresh fetch_entry scan_end_distance scan_start_cursor scan_start_ring search_end_distance search_end_ring read_slot read_distance scan_entry search_entry cursor cursor_ring remaining position phase fetched* dropped outstanding last_buffer search_remaining search_gone read_count read_scan_newest read_search_advance descriptor check_pick check_count check_buffer check_slot_high check_distance queue_return finish_pulse finish_left finish_entry finish_buffer; do printf 'w:%s ' $wire; done)
+    shared_inputs="w:in_range w:found_slot"
     memories=map ;;
   # The lemma on the search that cursor_ring_mark cuts, on the copy built with the mutant.
   slot_search_range)
@@ -149,7 +150,7 @@ tops=$(for top in $module ${module}_variant $more_tops; do printf -- '--top %s '
   echo
   echo "[script]"
   echo "read_slang --ignore-assertions $parameters $tops$(for file in $files $variant_sources; do printf '%s ' $(basename $file); done)"
-  [ -z "$memories" ] || echo "memory_map ${module}_variant"
+  [ -z "$memories" ] || echo "memory_map $module ${module}_variant"
   [ -z "$exposed" ] || echo "expose $(for wire in $exposed; do printf '%s_variant/%s ' $module $wire; done)"
   [ -z "$cut" ] || echo "expose -input $(for wire in $cut; do printf '%s_variant/%s ' $module $wire; done)"
   [ -z "$shared_exposed" ] || echo "expose $(for wire in $shared_exposed; do printf '%s/%s %s_variant/%s ' $module $wire $module $wire; done)"

@@ -8,8 +8,9 @@
 #   make equivalence-queue_memory EQUIVALENCE_CASE=tests/cases/queue_idle_write_oldest.patch
 #   make equivalence-slot_search_range EQUIVALENCE_CASE=tests/cases/search_range_open_above.patch
 #   make equivalence-cursor_ring_mark EQUIVALENCE_CASE=tests/cases/pick_marks_next_slot.patch
-# make equivalence-cursor_ring_mark-bad runs the last of these, and fails unless the check finds
-# a counterexample.
+#   make equivalence-cursor_ring_mark EQUIVALENCE_CASE=tests/cases/queue_empty_descriptor.patch
+# make equivalence-cursor_ring_mark-bad runs the last two, and fails unless the check finds a
+# counterexample in each.
 EQUIVALENCE_CHECKS := axi_read_valid fifo_read_reset_walk fifo_read_reset queue_memory_bound queue_memory slot_search_range cursor_ring_mark
 EQUIVALENCE_CASE ?=
 
@@ -19,9 +20,12 @@ equivalence: $(EQUIVALENCE_CHECKS:%=equivalence-%)
 $(EQUIVALENCE_CHECKS:%=equivalence-%): equivalence-%:
 	tests/equivalence/equivalence.sh $* $(if $(EQUIVALENCE_CASE),--case $(EQUIVALENCE_CASE))
 
+CURSOR_RING_CASES := pick_marks_next_slot queue_empty_descriptor
+
 equivalence-cursor_ring_mark-bad:
 	@mkdir -p build/own_checks
-	tests/equivalence/equivalence.sh cursor_ring_mark --case tests/cases/pick_marks_next_slot.patch \
-	  | tee build/own_checks/cursor_ring_mark_bad.log || true
-	grep -q '^EQUIVALENCE FAIL: cursor_ring_mark fails for pick_marks_next_slot: the property was asserted' \
-	  build/own_checks/cursor_ring_mark_bad.log || { echo "cursor_ring_mark found no counterexample on its bad input" >&2; exit 1; }
+	for case in $(CURSOR_RING_CASES); do \
+	  tests/equivalence/equivalence.sh cursor_ring_mark --case tests/cases/$$case.patch | tee build/own_checks/cursor_ring_mark_$$case.log || true; \
+	  grep -q "^EQUIVALENCE FAIL: cursor_ring_mark fails for $$case: the property was asserted" build/own_checks/cursor_ring_mark_$$case.log || \
+	    { echo "cursor_ring_mark found no counterexample for $$case" >&2; exit 1; }; \
+	done
