@@ -60,10 +60,10 @@ case $check in
       prover="scorr; orpos; bmc3 -F 8; ind -F 8"
       multiclock=on
     fi ;;
-  # cursor_ring_mark runs the original group beside the mutant's, with both searches cut. pdr,
-  # and one induction step over all of its assertions, stay undecided past 600 s. The harness
-  # guards every assertion with the last cycle's, so that each assertion is proved by an
-  # induction step of its own, after a bounded check from reset.
+  # cursor_ring_mark runs the original group beside the mutant's, with both searches cut. On
+  # its scan property alone, pdr and one induction step over all assertions stayed undecided
+  # past 600 s. The harness guards every assertion with the last cycle's, so that each
+  # assertion is proved by an induction step of its own, after a bounded check from reset.
   cursor_ring_mark)
     prover="bmc3 -F 8"
     step_frames=2

@@ -136,9 +136,9 @@ Open:
   source checks already run beside the flow.
 - The ECO waits for a signed-off base; no round has been routed to the end (E1, E2). `make
   signoff` also runs `make signoff-eco`.
-- Four mutants survive (26 of 30). Three are proved harmless by formal checks. For the cursor
-  ring step, the property that its argument rests on and a lemma on the slot search are proved,
-  and the comparison of the two groups is not written. Details below.
+- Four mutants survive (26 of 30). Each is proved harmless by formal checks, the cursor ring
+  step as an issue group equal to the original at WINDOW_ENTRIES 2, driven by a model of the
+  table and the history. Details below.
 - The specification accepts that an oversubscribed link can starve a large head request; the
   wait is bounded only under the bucket conditions that the interface note gives.
 - The issue groups can count a dropped window once too few when a pick falls just before an
@@ -180,17 +180,22 @@ within the specification catches it:
   fetched mark is set until the slot leaves the history, and from then on the search starts at
   the oldest slot of the history instead. The entry cannot end at the picked slot while slots
   remain, because the end only grows. No testbench case can catch it.
-  `make equivalence-cursor_ring_mark` proves this argument as a property of the mutant's issue
-  group at WINDOW_ENTRIES 2 (commit 7c9e5c1): at every scan that starts from a picked slot
-  within the history, the slot is marked, and the entry does not end there unless the scan is
-  empty. A model of the merger's table and the page index's history of E drives the group,
-  and the slot search is cut to a free slot within its ring range. `make
-  equivalence-slot_search_range` proves that rule on the search itself, and also that a search
-  from a marked lower slot other than the upper end finds the same slot as a search from the
-  slot above (commit a64fc41). Together they give the argument's two steps. The comparison of
-  the two groups at their ports, which would carry these results from cycle to cycle, is not
-  written, so the mutant is still argued harmless rather than proved. The argument does not
-  depend on the table size, but the proof covers 2 entries and the design has 8.
+  `make equivalence-cursor_ring_mark` proves this at WINDOW_ENTRIES 2 (commit d8233cc). The
+  original group and the mutant's run side by side on the same inputs, driven by a model of
+  the merger's table and the page index's history of E. The check proves that at every scan
+  from a picked slot within the history the slot is marked, and that the entry does not end
+  there unless the scan is empty. It also proves that both groups hold the same state, except
+  that the original's cursor ring stands one slot above after a pick, and that their ports agree
+  in every cycle. `port1_address` is compared only while `port1_select` is high, and
+  `queue_write_word` only with `queue_write`, since the index SRAM and the request queue use
+  them only then. Both slot searches are cut. The rules that the cut relies on are proved on
+  the search itself by `make equivalence-slot_search_range`: a found slot lies in its ring
+  range, and two searches give the same result from equal lower ends, or when one starts a slot
+  above a marked lower slot of the other that is not the upper end. The model of the table and
+  the history is not itself checked against `drr_window_merger` or `drr_page_index`. Both
+  groups are built with GROUP 0, which sets only two constant bits of `queue_write_word`. The
+  argument does not depend on the table size, but the proof covers 2 entries and the design
+  has 8.
 
 We ran the checks on this commit's RTL, one at a time:
 
@@ -200,26 +205,31 @@ We ran the checks on this commit's RTL, one at a time:
 | `queue_memory` | scorr, bmc3 to 8 frames, then k-induction | proved | 10 s |
 | `queue_memory_bound` with `queue_take_empty_head.patch` (no pacer rule) | same | fails in frame 1 | 3 s |
 | `queue_memory` with `queue_idle_write_oldest.patch` (idle write on the oldest queued word) | same | fails in frame 5, on the write-and-read rule | 6 s |
-| `cursor_ring_mark` | bmc3 to 8 frames, then one induction step of 2 frames per assertion | proved, 104 of 104 steps | 49 s |
-| `cursor_ring_mark` with `pick_marks_next_slot.patch` (`make equivalence-cursor_ring_mark-bad`) | same | fails in frame 5, on the mark of the picked slot | 14 s |
-| `cursor_ring_mark` with the harness of commit c6c4db2, without the guard | same | 28 of 104 steps proved, fails | 35 s |
+| `cursor_ring_mark` | bmc3 to 8 frames, then one induction step of 2 frames per assertion | proved, 165 of 165 steps | 70 s |
+| `cursor_ring_mark` with `pick_marks_next_slot.patch` (a pick marks the slot above) | same | fails in frame 5, on the mark of the picked slot | 15 s |
+| `cursor_ring_mark` with `queue_empty_descriptor.patch` (the mutant also queues empty descriptors) | same | fails in frame 7, on `queue_write` | 48 s |
+| `cursor_ring_mark` with the scan property alone, before the comparison and without the guard (harness of c6c4db2) | same | 28 of 104 steps proved, fails | 35 s |
 | `slot_search_range` | pdr | proved | 8 s |
 | `slot_search_range` with `search_range_open_above.patch` (no upper end without a wrap) | pdr | fails in frame 1 | 2 s |
+
+`make equivalence-cursor_ring_mark-bad` runs the two bad inputs of `cursor_ring_mark` and fails
+unless each gives a counterexample. The check's time-out is 600 s.
 
 An earlier form of the bound check, without invariants, was undecided with pdr after 600 s, so
 both queue harnesses assert invariants that make their properties inductive. The harness of
 `cursor_ring_mark` asserts invariants for the table, the positions, the pipeline stages, the
-cursors and the clear of the fetched marks, and with them each of its 104 assertions follows,
-over one edge, from all of them. The solvers did not show this for all assertions at once: pdr
-stayed undecided after 600 s, and one induction step over all of them in ABC gave no answer in
-12 minutes, while each assertion alone takes under a second. An induction of `ind -F 1` in ABC
-unrolls a single frame, which is no step at all, so the counterexample that it gave earlier
-said nothing about the invariants. The harness therefore checks each assertion only in cycles
-after an edge at which all of them held (register `missed`), and each is proved by an
-induction step of its own. With the reset state, covered by the bounded check, every assertion
-then holds in every cycle, by induction over the cycles. Removing the two mark invariants from
-the harness lets the bad input reach the property itself, which then fails in frame 7, so the
-scans that it speaks of do occur.
+cursors and the clear of the fetched marks, and with them each assertion follows, over one
+edge, from all of them. The solvers did not show this for all assertions at once. Before the
+comparison was added, pdr stayed undecided after 600 s, and one induction step over the 104
+assertions in ABC gave no answer in 12 minutes, while each assertion alone took under a second.
+An induction of `ind -F 1` in ABC unrolls a single frame, which is no step at all, so the
+counterexample that it gave earlier said nothing about the invariants. The harness therefore
+checks each assertion only in cycles after an edge at which all of them held (register
+`missed`), and each is proved by an induction step of its own. With the reset state, covered by
+the bounded check, every assertion then holds in every cycle, by induction over the cycles.
+On the harness before the comparison, removing the two mark invariants let
+`pick_marks_next_slot.patch` reach the scan property itself, which then failed in frame 7, so
+the scans that it speaks of do occur.
 
 ## Building and testing
 
@@ -243,7 +253,7 @@ the sky130hd platform files of OpenROAD-flow-scripts in `$FLOW_HOME`, and the si
 | `make picture` | `runs/layout.png` from the final database |
 | `make picture-merger` | the merge loop's and the page index's registers over the macros, from the placed database |
 | `make equivalence` | the formal checks of surviving mutants under `tests/equivalence` |
-| `make equivalence-cursor_ring_mark-bad` | the cursor ring check on a group whose picks mark the slot above, which must fail with a counterexample |
+| `make equivalence-cursor_ring_mark-bad` | the cursor ring check on its two bad inputs, each of which must give a counterexample |
 | `make drc-map` | detailed-routing markers binned over the die into a PNG, from a database and a router report |
 | `make pins`, `make pins-check` | writes the pin order file from the top's port list; checks that the committed one matches (run by `make test`) |
 | `make random-start` | the resets run from all ones and from random register and SRAM values, for a few seeds |
