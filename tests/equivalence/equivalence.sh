@@ -9,7 +9,7 @@ fail() {
 trap 'fail "line $LINENO stopped on: $BASH_COMMAND"' ERR
 
 check=${1:-}
-[ -n "$check" ] || fail "no check named (checks: axi_read_valid, cursor_ring_mark, fifo_read_reset, fifo_read_reset_walk, queue_memory, queue_memory_bound)"
+[ -n "$check" ] || fail "no check named (checks: axi_read_valid, cursor_ring_mark, fifo_read_reset, fifo_read_reset_walk, queue_memory, queue_memory_bound, slot_search_range)"
 shift
 work=
 case_patch=
@@ -35,6 +35,7 @@ shared_inputs=
 more_tops=
 exposed=
 prover=pdr
+step_frames=
 seconds=600
 case $check in
   axi_read_valid)
@@ -59,16 +60,27 @@ case $check in
       prover="scorr; orpos; bmc3 -F 8; ind -F 8"
       multiclock=on
     fi ;;
+  # cursor_ring_mark runs the original group beside the mutant's, with both searches cut. On
+  # its scan property alone, pdr and one induction step over all assertions stayed undecided
+  # past 600 s. The harness guards every assertion with the last cycle's, so that each
+  # assertion is proved by an induction step of its own, after a bounded check from reset.
   cursor_ring_mark)
+    prover="bmc3 -F 8"
+    step_frames=2
     module=drr_issue_group
     sources="rtl/drr_pkg.sv rtl/drr_issue_group.sv rtl/drr_slot_search.sv rtl/drr_ring_range.sv"
     mutant=tests/cases/mutant_cursor_ring_step.patch
     parameters="-G WINDOW_ENTRIES=2"
     more_tops="drr_ring_range"
     environment=tests/equivalence/issue_group_environment.sv
-    exposed=$(for wire in scan_valid scan_buffer scan_fresh scan_row cursor_ring_now history_first cursor_far scan_end_ring scan_empty search_enable finish read_pick read_buffer fetch_valid fetch_buffer fetch_fresh fetch_entry scan_end_distance scan_start_cursor scan_start_ring search_end_distance search_end_ring read_slot read_distance scan_entry search_entry cursor cursor_ring remaining position phase fetched*; do printf 'w:%s ' $wire; done)
-    cut="w:in_range w:found_slot"
+    shared_exposed=$(for wire in scan_valid scan_buffer scan_fresh scan_row cursor_ring_now history_first cursor_far scan_end_ring scan_empty search_enable finish read_pick read_buffer fetch_valid fetch_buffer fetch_fresh fetch_entry scan_end_distance scan_start_cursor scan_start_ring search_end_distance search_end_ring read_slot read_distance scan_entry search_entry cursor cursor_ring remaining position phase fetched* dropped outstanding last_buffer search_remaining search_gone read_count read_scan_newest read_search_advance descriptor check_pick check_count check_buffer check_slot_high check_distance queue_return finish_pulse finish_left finish_entry finish_buffer; do printf 'w:%s ' $wire; done)
+    shared_inputs="w:in_range w:found_slot"
     memories=map ;;
+  # The lemma on the search that cursor_ring_mark cuts, on the copy built with the mutant.
+  slot_search_range)
+    module=drr_slot_search
+    sources="rtl/drr_pkg.sv rtl/drr_issue_group.sv rtl/drr_slot_search.sv rtl/drr_ring_range.sv"
+    mutant=tests/cases/mutant_cursor_ring_step.patch ;;
   fifo_read_reset | fifo_read_reset_walk)
     module=drr_async_fifo
     sources="rtl/drr_async_fifo.sv rtl/drr_sync.sv rtl/drr_reset_sync.sv rtl/drr_clock_gate.sv"
@@ -138,7 +150,7 @@ tops=$(for top in $module ${module}_variant $more_tops; do printf -- '--top %s '
   echo
   echo "[script]"
   echo "read_slang --ignore-assertions $parameters $tops$(for file in $files $variant_sources; do printf '%s ' $(basename $file); done)"
-  [ -z "$memories" ] || echo "memory_map ${module}_variant"
+  [ -z "$memories" ] || echo "memory_map $module ${module}_variant"
   [ -z "$exposed" ] || echo "expose $(for wire in $exposed; do printf '%s_variant/%s ' $module $wire; done)"
   [ -z "$cut" ] || echo "expose -input $(for wire in $cut; do printf '%s_variant/%s ' $module $wire; done)"
   [ -z "$shared_exposed" ] || echo "expose $(for wire in $shared_exposed; do printf '%s/%s %s_variant/%s ' $module $wire $module $wire; done)"
@@ -170,15 +182,30 @@ model=$work/proof/model/design_aiger.aig
 
 # PROOF
 timeout $seconds yosys-abc -c "read_aiger $model; fold; strash; $prover" > $work/abc.log 2>&1 || true
+steps=0
+proved_steps=0
+if [ -n "$step_frames" ] && grep -q "^No output asserted in $(grep -o 'bmc3 -F [0-9]*' <<< "$prover" | cut -d ' ' -f 3) frames" $work/abc.log; then
+  steps=$(yosys-abc -c "read_aiger $model; fold; print_stats" | sed -n 's/.*i\/o = *[0-9]*\/ *\([0-9]*\).*/\1/p')
+  [ "${steps:-0}" -gt 0 ] || fail "$check: no assertion found in $model"
+  for ((output = 0; output < steps; output++)); do
+    printf 'read_aiger %s; fold; cone -O %d; strash; ind -F %d; ' $model $output $step_frames
+  done > $work/steps.abc
+  timeout $((seconds > SECONDS - start ? seconds - (SECONDS - start) : 1)) yosys-abc -f $work/steps.abc > $work/steps.log 2>&1 || true
+  proved_steps=$(grep -c '^Networks are equivalent' $work/steps.log) || true
+fi
 
 # RESULT
 elapsed="$((SECONDS - start)) s"
-if grep -q '^Property proved' $work/abc.log ||
+if [ -n "$step_frames" ] && [ $steps -gt 0 ] && [ $proved_steps -eq $steps ]; then
+  echo "EQUIVALENCE PASS: $check holds for $(basename $patch_file .patch), $steps induction steps of $step_frames frames ($elapsed)"
+elif [ -z "$step_frames" ] && { grep -q '^Property proved' $work/abc.log ||
    { grep -q "^No output asserted in $(grep -o 'ind -F [0-9]*' <<< "$prover" | cut -d ' ' -f 3) frames" $work/abc.log &&
-     grep -q '^Networks are equivalent' $work/abc.log; }; then
+     grep -q '^Networks are equivalent' $work/abc.log; }; }; then
   echo "EQUIVALENCE PASS: $check holds for $(basename $patch_file .patch) ($elapsed)"
 elif frame=$(grep -o 'was asserted in frame [0-9]*' $work/abc.log); then
   fail "$check fails for $(basename $patch_file .patch): the property $frame ($elapsed), see $work/abc.log"
+elif [ -n "$step_frames" ] && [ $steps -gt 0 ]; then
+  fail "$check: $proved_steps of $steps induction steps proved, the rest undecided after $elapsed, see $work/steps.log"
 else
   fail "$check: the proof is undecided after $elapsed, see $work/abc.log"
 fi
