@@ -63,6 +63,16 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.02
 set_case_analysis 0 [get_ports scan_en]
 
+# ANTENNA GATES
+# The gates over the antenna ratio get larger ones in the same routing pass as the repairs,
+# since each pass on the routed block costs about an hour. They come last, because the masters
+# that they swap in odb leave parasitics that a later resizer command refuses (EST-0104).
+source flow/reroute.tcl
+if {$corner eq $slow_corner} {
+  check_antennas -report_file $report_dir/repair_${corner}_antennas_before.txt
+  antenna_buffers [antenna_report_sinks $report_dir/repair_${corner}_antennas_before.txt] 0.8
+}
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -104,12 +114,16 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 # Only the nets that lost their wires are routed, with every other net held as fixed wiring: a
 # plain detailed_route on a routed block rips up and routes every net again, which takes hours.
 # Nets that pass beside a changed cell are routed again with it.
-source flow/reroute.tcl
 if {[dict size $touched] > 0} {
   set neighbours [nets_beside $changed $touched 1.0]
+
+  # A routing pass clears the stored access points of the pins on held nets, and the next pass
+  # then stopped with DRT-0218 on those nets (trials K1 and T5), so every pin gets its access
+  # again first.
+  pin_access
   detailed_route_retried $report_dir/repair_${corner}_drc.rpt [concat [dict keys $touched] $neighbours]
 }
-set antennas [antenna_rounds $report_dir/repair_${corner}_drc.rpt $report_dir/repair_${corner}_antennas.txt 4]
+set antennas [antenna_rounds $report_dir/repair_${corner}_drc.rpt $report_dir/repair_${corner}_antennas.txt 0]
 
 # REPORTS
 set routed_db [file dirname $::env(STAGE_OUTPUT)]/repair_$corner.odb

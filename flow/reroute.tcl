@@ -122,6 +122,13 @@ proc antenna_rounds {drc_report antenna_report rounds} {
     set neighbours [nets_beside $insts $skip 1.0]
     lappend nets {*}$neighbours
     unroute_nets $nets
+
+    # Guides and access
+    # A routing pass clears the stored access points of the pins on held nets, and the next
+    # pass then stopped with DRT-0218 on those nets (trials K1 and T5). The unrouted nets get new
+    # guides, since global_route skips nets that have wires, and every pin its access again.
+    global_route -congestion_iterations 50 -resistance_aware
+    pin_access
     detailed_route_retried $drc_report $nets
     set antennas [check_antennas -report_file $antenna_report]
     puts "antenna round $round: [llength $insts] instances added or changed, [llength $nets] nets routed ([llength $neighbours] beside them), $antennas nets left"
