@@ -408,3 +408,25 @@ not reach that figure.
      - 280 antenna nets estimated
      - 69,129 (68,034 and 1,095 buffers)
      - ``j1_j2_antenna_gates.rst``
+   * - K1
+     - c9639ee, R13's routed database, antenna stage of b385d20 (larger gates), 6 threads
+     - first antenna round routed (0 violations, 3,939 s); second stopped with DRT-0218
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0 after round 1, 462 antenna nets (1,453 before)
+     - 69,737
+     - ``j3_route_antenna_gates.rst``
+   * - J3
+     - c9639ee, R11's global-route database, route stage of b385d20 (larger gates, jumpers)
+     - detailed route, 0 violations after 23 iterations (5,394 s)
+     - -0.481 (global-route parasitics)
+     - -65.5
+     - -
+     - -
+     - 0
+     - 0, 520 antenna nets
+     - 69,500
+     - ``j3_route_antenna_gates.rst``
