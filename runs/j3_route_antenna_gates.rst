@@ -73,6 +73,26 @@ reported pins are the new buf_12 gates and 21 pins are buf_16, where a larger ga
 available, and those nets need a repeater along the wire. The rest go to the post-route repair,
 which gives their gates larger ones in its own routing pass (commit 6706869).
 
+K1 and T5: a second routing pass on a routed block
+--------------------------------------------------
+
+K1 ran the antenna stage of b385d20 on R13's routed database at 6 threads. Its first round gave
+the gates of 1,453 nets larger ones (655 buffers made buf_16, 1,048 buf_12 added), routed the
+15,679 changed and neighbouring nets with 75,751 held in 3,939 s to 0 violations, and left 462
+nets over the ratio. The second round stopped before routing:
+
+.. code-block:: text
+
+   [WARNING DRT-0215] Pin _064240_/A not covered by guide.
+   [ERROR DRT-0218] Guide is not connected to design for net u_index.g_group\[2\].u_group.read_buffer\[0\]
+
+T5 repeated it with 20 gates a round on R13, with and without a global route for the nets
+without wires, and both failed the same way in the second round on about 330 nets, clock nets
+among them. A script that held and released every net compared 2,000 nets' guides and found
+them restored exactly. Holding also clears the pins' stored access points, and the nets that
+failed are those that the first pass had held. The post-route stages therefore run pin_access
+before each routing pass (6 minutes at 4 threads), and trial T7 tests that.
+
 Not checked
 -----------
 

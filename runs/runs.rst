@@ -417,7 +417,7 @@ not reach that figure.
      - -
      - -
      - 0 after round 1, 462 antenna nets (1,453 before)
-     - 69,737
+     - 69,082
      - ``j3_route_antenna_gates.rst``
    * - J3
      - c9639ee, R11's global-route database, route stage of b385d20 (larger gates, jumpers)
