@@ -52,7 +52,6 @@ foreach inst [$block getInsts] {
 }
 source flow/route_layers.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_route -start_incremental
 
 if {$corner eq $slow_corner} {
   repair_design -slew_margin 10 -cap_margin 10
@@ -108,7 +107,9 @@ foreach net [dict values $touched] {
   }
 }
 puts "repair: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_$corner.rpt
+# Global routing skips every net that has wires, so it gives guides to the touched nets alone.
+# The incremental mode around the repairs stopped repair_timing with GRT-0703 on J3's database.
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_repair_$corner.rpt -resistance_aware
 
 # ROUTES AND ANTENNAS
 # Only the nets that lost their wires are routed, with every other net held as fixed wiring: a
