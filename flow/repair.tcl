@@ -109,7 +109,10 @@ foreach net [dict values $touched] {
 puts "repair: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
 # Global routing skips every net that has wires, so it gives guides to the touched nets alone.
 # The incremental mode around the repairs stopped repair_timing with GRT-0703 on J3's database.
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_repair_$corner.rpt -resistance_aware
+# Its capacity counts the held wires, so it ends congested (GRT-0116), and the detailed router
+# settles that.
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_repair_$corner.rpt -resistance_aware \
+  -allow_congestion
 
 # ROUTES AND ANTENNAS
 # Only the nets that lost their wires are routed, with every other net held as fixed wiring: a

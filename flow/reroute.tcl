@@ -127,7 +127,7 @@ proc antenna_rounds {drc_report antenna_report rounds} {
     # A routing pass clears the stored access points of the pins on held nets, and the next
     # pass then stopped with DRT-0218 on those nets (trials K1 and T5). The unrouted nets get new
     # guides, since global_route skips nets that have wires, and every pin its access again.
-    global_route -congestion_iterations 50 -resistance_aware
+    global_route -congestion_iterations 50 -resistance_aware -allow_congestion
     pin_access
     detailed_route_retried $drc_report $nets
     set antennas [check_antennas -report_file $antenna_report]
