@@ -107,29 +107,46 @@ foreach net [dict values $touched] {
   }
 }
 puts "repair: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
-# Global routing skips every net that has wires, so it gives guides to the touched nets alone.
-# The incremental mode around the repairs stopped repair_timing with GRT-0703 on J3's database.
-# Its capacity counts the held wires, so it ends congested (GRT-0116), and the detailed router
-# settles that.
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_repair_$corner.rpt -resistance_aware \
-  -allow_congestion
 
-# ROUTES AND ANTENNAS
-# Only the nets that lost their wires are routed, with every other net held as fixed wiring: a
-# plain detailed_route on a routed block rips up and routes every net again, which takes hours.
-# Nets that pass beside a changed cell are routed again with it.
-if {[dict size $touched] > 0} {
-  set neighbours [nets_beside $changed $touched 1.0]
+# ONE ROUTING PASS
+# A second routing pass with the other nets held stopped with DRT-0218 on nets that the first
+# had held (trials K1 and T5), and computing every pin's access again first left thousands of
+# violations (T7). The fast corner's session therefore goes first and leaves its nets unrouted,
+# and the slow corner's session routes them with its own.
+if {$corner eq $slow_corner} {
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    dict set touched [$net getName] $net
+    foreach iterm [$net getITerms] {
+      lappend changed [[$iterm getInst] getName]
+    }
+  }
+  set changed [lsort -unique $changed]
 
-  # A routing pass clears the stored access points of the pins on held nets, and the next pass
-  # then stopped with DRT-0218 on those nets (trials K1 and T5), so every pin gets its access
-  # again first.
-  pin_access
-  detailed_route_retried $report_dir/repair_${corner}_drc.rpt [concat [dict keys $touched] $neighbours]
+  # Global routing skips every net that has wires, so it gives guides to the touched nets
+  # alone. Its capacity counts the held wires, so it ends congested (GRT-0116) and the detailed
+  # router settles that. The incremental mode around the repairs stopped repair_timing with
+  # GRT-0703 on J3's database.
+  global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_repair_$corner.rpt \
+    -resistance_aware -allow_congestion
+
+  # Only the nets that lost their wires are routed, with every other net held as fixed wiring:
+  # a plain detailed_route on a routed block rips up and routes every net again, which takes
+  # hours. Nets that pass beside a changed cell are routed again with it.
+  if {[dict size $touched] > 0} {
+    set neighbours [nets_beside $changed $touched 1.0]
+    detailed_route_retried $report_dir/repair_${corner}_drc.rpt [concat [dict keys $touched] $neighbours]
+  }
 }
-set antennas [antenna_rounds $report_dir/repair_${corner}_drc.rpt $report_dir/repair_${corner}_antennas.txt 0]
 
 # REPORTS
+if {$corner ne $slow_corner} {
+  report_stage repair_$corner
+  report_electrical repair_$corner
+  return
+}
+set antennas [antenna_rounds $report_dir/repair_${corner}_drc.rpt $report_dir/repair_${corner}_antennas.txt 0]
 set routed_db [file dirname $::env(STAGE_OUTPUT)]/repair_$corner.odb
 write_db $routed_db
 file delete $spef

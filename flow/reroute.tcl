@@ -123,12 +123,8 @@ proc antenna_rounds {drc_report antenna_report rounds} {
     lappend nets {*}$neighbours
     unroute_nets $nets
 
-    # Guides and access
-    # A routing pass clears the stored access points of the pins on held nets, and the next
-    # pass then stopped with DRT-0218 on those nets (trials K1 and T5). The unrouted nets get new
-    # guides, since global_route skips nets that have wires, and every pin its access again.
+    # A second round stopped with DRT-0218 on nets that the first had held (trials K1 and T5).
     global_route -congestion_iterations 50 -resistance_aware -allow_congestion
-    pin_access
     detailed_route_retried $drc_report $nets
     set antennas [check_antennas -report_file $antenna_report]
     puts "antenna round $round: [llength $insts] instances added or changed, [llength $nets] nets routed ([llength $neighbours] beside them), $antennas nets left"
