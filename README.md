@@ -79,23 +79,26 @@ Closed since R7:
   power-up reset in Verilator. Both were testbench faults; the RTL is unchanged.
 - The Liberty views are written without the SDC's driving cells, since OpenROAD's timing model
   counts them into every arc (core_clk's tree arcs 22 ps shorter on R7's database at ff).
-- The post-route repair routes only the nets that it touched, with every other net held as
-  fixed wiring, instead of routing the whole block again. It has not yet run on a routed
-  database of the current RTL.
-- Antenna repair at global route uses diodes only, since with jumpers its incremental route
-  stopped with GRT-0183 on R11's database (an OpenROAD fault).
-- The pin order file is checked against its generator in CI (`make pins-check`).
-- The queue memory's port-0 select mutant is proved harmless by two formal checks.
 - Detailed routing of the current RTL converges: R13 routed R11's global route with no diodes in
   17 iterations and 74 minutes to 0 violations. The diodes at global route had been the cause of
   R12's and R11's slow routing. repair_antennas legalizes cells around each diode, and routing
   from the guides that it left began with 188,450 violations, against 108,271 without diodes and
   104,749 with the diodes and a fresh global route after them (D2 to D4). The route stage now
   routes globally again after the diodes.
-- The antenna stage after detailed routing and the post-route repair route the nets beside each
-  changed cell again with the changed nets, since held neighbours boxed in the new pins (A1,
-  A2). On R13 the post-route repair's changes and 4,863 neighbours then routed to 0 violations
-  in 65 minutes (E3).
+- Antennas are fixed by larger gates, not diodes (runs J1 to J3). Every one of R13's 1,453
+  antenna nets breaks the side-area ratio of a metal layer with its driver already joined, and
+  there a diode_2 raises the limit by about 6%, so R11 needed 16,515 diodes and still left 101
+  nets. The route stage now gives each gate that the router's estimate puts over the ratio a
+  larger one (a buffer becomes a buf_16, any other sink gets a buf_12 beside it), in two rounds
+  with a fresh global route after each, and then adds jumpers. J3 ran it on R11's global route:
+  detailed routing reached 0 violations in 23 iterations and 90 minutes, at R13's pace, and left
+  520 antenna nets. Diodes are no longer used.
+- The post-route repair makes one routing pass. The fast corner's hold session goes first and
+  leaves its nets unrouted, and the slow corner's session repairs slew, capacitance, setup and
+  hold, gives the gates still over the antenna ratio larger ones, and routes every changed net
+  and its neighbours with the rest held. A second held pass had stopped with DRT-0218 on nets
+  that the first pass held (K1, T5). The nets that the repairs create are estimated from their
+  pins, where E3 had left them without wires.
 - CI passed on a clean clone of commit 82ba56c with an empty HOME in 32.7 minutes, while R14
   used 8 threads; later commits touch only the README, runs/ and the pending rows.
 
@@ -108,14 +111,11 @@ Open:
   the table's enables. At 12.0 ns 981 endpoints fail on R13, with 3,757 instances on their
   worst paths, about twice the ECO's budget. Three attempts on the loop are recorded: the rebuild (R8), the tree
   (C5) and the table's late clock (U1, rejected, since hold repair then padded the loop).
-- The antenna stage after detailed routing has not run to the end on the current RTL. On R7's
-  routed database one round with the changed cells' neighbours routed again ended with 3
-  violations and 141 of 540 nets over the ratio after about 70 minutes (A2), so four rounds
-  take hours. With only the diode nets routed, the count stalled at 87 (A1).
-- Main's route stage (diodes, then a fresh global route) has not converged: R14 ran it on R11's
-  global route and was stopped in its twentieth iteration with 209 violations, where R13 without
-  diodes had reached 0 after seventeen (commit 5d2bfcc). Either the antenna rounds after routing
-  get faster, or the diodes at global route must cost detailed routing less.
+- Antenna rounds after detailed routing stop at their second pass with DRT-0218 (K1, T5).
+  Computing every pin's access before the pass left 2,853 violations that 64 iterations did
+  not clear (T7). The antennas stage therefore only reports, and the gates that stay over the
+  ratio after the repair's single pass stay open. Nets whose gate is already a buf_16 need a
+  repeater along the wire, which no stage adds yet.
 - core_clk skew on R13's extracted wires is 0.940 ns at ss against the plan's 0.50 ns. The
   latest leaves are the port-0 read-capture registers of two index SRAMs (4.50 to 4.85 ns,
   against 4.35 ns for 99% of the registers), which placement moves to the macros' outer edges
