@@ -101,6 +101,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
+if {$corner eq $slow_corner} {
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $touched [$net getName]]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    dict set touched [$net getName] $net
+    foreach iterm [$net getITerms] {
+      lappend changed [[$iterm getInst] getName]
+    }
+  }
+  set changed [lsort -unique $changed]
+}
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -114,16 +126,6 @@ puts "repair: [expr {[llength [$block getInsts]] - [dict size $before]}] cells a
 # violations (T7). The fast corner's session therefore goes first and leaves its nets unrouted,
 # and the slow corner's session routes them with its own.
 if {$corner eq $slow_corner} {
-  foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    dict set touched [$net getName] $net
-    foreach iterm [$net getITerms] {
-      lappend changed [[$iterm getInst] getName]
-    }
-  }
-  set changed [lsort -unique $changed]
-
   # Global routing skips every net that has wires, so it gives guides to the touched nets
   # alone. Its capacity counts the held wires, so it ends congested (GRT-0116) and the detailed
   # router settles that. The incremental mode around the repairs stopped repair_timing with
