@@ -99,8 +99,9 @@ Closed since R7:
   and its neighbours with the rest held. A second held pass had stopped with DRT-0218 on nets
   that the first pass held (K1, T5). The nets that the repairs create are estimated from their
   pins, where E3 had left them without wires.
-- CI passed on a clean clone of commit 82ba56c with an empty HOME in 32.7 minutes, while R14
-  used 8 threads; later commits touch only the README, runs/ and the pending rows.
+- CI passed on a clean clone of commit 88a522c with an empty HOME in 30.7 minutes, while the
+  post-route repair of J3 used 8 threads; later commits touch only flow/repair.tcl, the README,
+  runs/ and the pending rows, none of which CI reads.
 
 Open:
 
@@ -132,8 +133,9 @@ Open:
 - Routing a change on a routed database holds every other net as fixed special wiring (run E2):
   22 hold buffers on R7's database routed in 33 s, but a change of round 1's size (1,467
   instances) did not route in that mode (81,499 violations after the first pass).
-- CI takes about 30 minutes against an aim of 20. Global placement alone takes about 20, and the
-  source checks already run beside the flow.
+- CI takes about 30 minutes against an aim of 20. Global placement alone took 27.8 of the 32.7
+  minutes of the run at 82ba56c, and the source checks already run beside the flow. A shorter
+  placement would no longer be the real flow's.
 - The ECO waits for a signed-off base; no round has been routed to the end (E1, E2). `make
   signoff` also runs `make signoff-eco`.
 - Four mutants survive (26 of 30). Each is proved harmless by formal checks, the cursor ring
