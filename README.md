@@ -101,7 +101,7 @@ Closed since R7:
   pins, where E3 had left them without wires.
 - CI passed on a clean clone of commit 88a522c with an empty HOME in 30.7 minutes, while the
   post-route repair of J3 used 8 threads; later commits touch only flow/repair.tcl, the README,
-  runs/ and the pending rows, none of which CI reads.
+  runs/ and the pending rows.
 
 Open:
 
