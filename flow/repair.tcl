@@ -136,6 +136,13 @@ if {$corner eq $slow_corner} {
   # Only the nets that lost their wires are routed, with every other net held as fixed wiring:
   # a plain detailed_route on a routed block rips up and routes every net again, which takes
   # hours. Nets that pass beside a changed cell are routed again with it.
+  # A resized cell keeps the access points of its old master, and on J3's database 20 nets
+  # ended with their driver's pin unreached (DRT-0206), so changed cells lose them.
+  foreach name $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
   if {[dict size $touched] > 0} {
     set neighbours [nets_beside $changed $touched 1.0]
     detailed_route_retried $report_dir/repair_${corner}_drc.rpt [concat [dict keys $touched] $neighbours]
