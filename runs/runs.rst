@@ -430,3 +430,25 @@ not reach that figure.
      - 0, 520 antenna nets
      - 69,500
      - ``j3_route_antenna_gates.rst``
+   * - S1
+     - c9639ee, J3's routed database after the antennas stage, no post-route repair (none routed)
+     - sign-off, SIGNOFF FAIL (slack, clocks, record; antenna and electrical open)
+     - -0.870 (sign-off)
+     - -218.5
+     - -
+     - +0.032 (sign-off, every mode and corner)
+     - 0
+     - 0, 520 antenna nets
+     - 68,026 (synthesis)
+     - ``s1_signoff_j3.rst``
+   * - J4
+     - c9639ee, J3's antennas database, repair stage of f9d10e9
+     - post-route repair, stopped in detailed routing (DRT-0206 on 20 nets)
+     - -0.698 before repair (flow extraction)
+     - -138.9
+     - -
+     - +0.316 (ss alone), +0.005 (ff alone)
+     - -
+     - 218 after the fourth iteration
+     - -
+     - ``s1_signoff_j3.rst``
