@@ -64,6 +64,16 @@ The project's clock check on S1's final database fails on core_clk at ss: insert
 4.587 ns, skew 0.713 ns against 0.50 ns (R13: 0.940 ns). axi_clk (0.493 ns) and ts_clk
 (0.226 ns) pass.
 
+At 12.0 ns, ``make eco-set`` on S1's final database and sign-off's slow-corner parasitics gives:
+
+.. code-block:: text
+
+   setup WNS: -1.370 ns
+   setup TNS: -663.919 ns
+   failing endpoints: 1277
+   distinct instances on their worst paths: 5122
+   instances in the design: 91808, 2% budget: 1836
+
 Post-route repair attempts
 --------------------------
 

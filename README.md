@@ -9,44 +9,43 @@ returned fragments with a header, the departure time and a CRC-32 onto four 32-b
 implemented flat in sky130hd at 80 MHz (12.5 ns); the next stepping reaches 83.3 MHz (12.0 ns) by
 timing ECO on the routed database.
 
-![routed layout, signal wiring on met1 to met4 (run R7)](runs/layout.png)
+![routed layout, signal wiring on met1 to met4 (run S1)](runs/layout.png)
 
 ## Targets and results
 
 Figures name their run (records in `runs/`) and the commit of the RTL they come from. Timing is
 sign-off's, on extracted parasitics with 5% derates, where the run reached sign-off; otherwise
-the stage is named. R7 is the last run that reached sign-off (RTL b5c0ece, SIGNOFF FAIL). The
-RTL has since changed (the table holds WINDOW_ENTRIES windows and the merge loop is rebuilt, run
-R8 and later). Its first routed database is R13's (0 violations), which has not reached
-sign-off; its figures below are the flow's, on extracted parasitics without derates.
+the stage is named. S1 is the first sign-off of the current RTL (c9639ee, SIGNOFF FAIL): it
+reads J3's routed database without post-route repair, because the repair stage has not yet
+routed its changes. R7 was the last sign-off of the frozen RTL (b5c0ece).
 
 | target | specification | base revision, 12.5 ns | ECO revision, 12.0 ns |
 |---|---|---|---|
-| setup at ss | met | sign-off: -1.743 ns, 1,772 endpoints (R7, b5c0ece). Routed and extracted: -0.843 ns, 417 endpoints, 351 of them the merge table's data enables (R13, c9639ee, flow 6896d73). Global route: -0.224 ns, 115 endpoints (R10, c9639ee, tree C5); -0.516 ns, 329 endpoints (R11, c9639ee, main a803ebe) | not started. R13 at 12.0 ns, extracted: -1.343 ns, 981 endpoints, 3,757 instances on their paths against a budget of 1,806 (`flow/eco_set.tcl`). R7 at sign-off: -2.243 ns, 2,448 endpoints, 7,269 instances |
-| hold, every corner | 0.05 ns uncertainty | sign-off: -0.704 ns at ss, -0.263 ns at ff, 22 to 28 endpoints (R7). Routed and extracted, each corner alone: +0.300 ns at ss, +0.016 ns at ff, functional and shift paths (R13) | not started |
-| core_clk skew | at most 0.50 ns at ss (plan) | extracted: 0.940 ns at ss, 0.517 ns at ff (R13, tree C5), 99% of registers within 0.37 ns at ss; 1.65 ns (R7). After the tree: 0.258 ns at ss, 0.143 ns at ff (C5 on R8's placement) | frozen with the base |
-| clock tree, sign-off | clock-pin slew 150 ps at tt, port registers within 0.5 ns | 135 pins over, 1 port register 0.516 ns from the mean (R7) | frozen with the base |
+| setup at ss | met | sign-off: -0.870 ns, 581 endpoints, TNS -218.5 ns, merge loop second cycle worst (S1: RTL c9639ee, route J3 at b385d20, no post-route repair). Before: -1.743 ns, 1,772 endpoints (R7, b5c0ece) | not started. S1 at 12.0 ns (`make eco-set`): -1.370 ns, 1,277 endpoints, 5,122 instances on their paths against a budget of 1,836 |
+| hold, every corner | 0.05 ns uncertainty | sign-off: +0.032 ns, met in every mode and corner (S1). R7: -0.704 ns at ss, 22 to 28 endpoints | not started |
+| core_clk skew | at most 0.50 ns at ss (plan) | clock check on S1's final database: 0.713 ns at ss (insertion delay 3.874 to 4.587 ns), fails. R13: 0.940 ns; R7: 1.65 ns. After the tree: 0.258 ns (C5 on R8's placement) | frozen with the base |
+| clock tree, sign-off | clock-pin slew 150 ps at tt, port registers within 0.5 ns | 31 pins over 150 ps, worst 264.2 ps; port registers within the window (S1). R7: 135 pins, one port register 0.516 ns from the mean | frozen with the base |
 | link rate, sustained | 1000 words per 1000 cycles | 1000 (sign-off bench `workload`, main at 9fc5025) | same RTL |
 | fragment latency | at most 6 cycles | 5 (sign-off bench `latency`, 9fc5025) | same RTL |
 | request latency | at most 11 cycles | 11 (sign-off bench `latency`, 9fc5025) | same RTL |
 | open-window table | 8 to 16 entries | 8 windows in 8 places (merge run capacity case, cdd2796) | same RTL |
 | die outline | frozen at RTL freeze, at most 5,679,000 um2 | 2911.80 x 1950.24 um (5,678,709 um2), 45.95% starting utilization (R8) | same outline |
-| size | 74,000 cells (locked ceiling) | 68,034 cells at WINDOW_ENTRIES 8 (R8, c9639ee) | not started |
+| size | 74,000 cells (locked ceiling) | 68,026 cells in synthesis at WINDOW_ENTRIES 8 (S1, c9639ee) | not started |
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (sign-off mutants check, 9fc5025) | same RTL |
 | line and branch coverage | 90% | 100% of lines, 99.4% of branches (9fc5025) | same RTL |
-| routing | no overflow, no violation | global route 0 overflow (R10, R11); detailed route of the current RTL: 0 violations after 17 iterations in 74 minutes without diodes (R13, c9639ee, flow 6896d73). Frozen RTL: 0 violations, DRC and LVS pass (R7) | not started |
-| antennas | no violation | 540 nets (R7). Current RTL routed without diodes: 1,453 nets (R13); with diodes at global route: 101 nets left there (R11) | not started |
-| slew and capacitance | Liberty's and 0.75 ns | 7,182 pins over in slew at ss, 12 in capacitance (R7). Routed and extracted before repair: 658 in slew, 2 in capacitance (R13) | not started |
-| static IR drop | 3% per rail, each SRAM at 3 mW | 0.52% (9.4 mV, R7) | not started |
-| power on the workload | | 138.2 mW at tt, 54.1 mW of it in the SRAMs (R7) | not started |
+| routing | no overflow, no violation | S1 (route J3, b385d20): 0 violations after 23 iterations, DRC and LVS pass at sign-off. Global route 0 overflow (R10, R11, J2) | not started |
+| antennas | no violation | 520 nets (S1, larger gates and jumpers in the route stage). R13 without them: 1,453; R7: 540 | not started |
+| slew and capacitance | Liberty's and 0.75 ns | 1,167 pins over in slew at ss, 110 at tt, 32 at ff; 6 over capacitance, worst 98.35 fF on an index SRAM's dout0 (S1, no post-route repair). R7: 7,182 and 12 | not started |
+| static IR drop | 3% per rail, each SRAM at 3 mW | 0.58% (10.4 mV, S1). R7: 0.52% | not started |
+| power on the workload | | 156.55 mW at tt (S1). R7: 138.2 mW | not started |
 | change budget | at most 2% of instances | | not started (the check fails on its bad input, `make eco-budget-bad`) |
 
 ## Status
 
 Nothing is signed off, and release 1.0 has not been made. The base revision does not yet close
-at 12.5 ns: the last sign-off (R7) failed slack, antenna, electrical and clocks, each listed in
-`signoff/pending` with its figure, and those rows stand until a routed run of the current RTL
-replaces them.
+at 12.5 ns. Its first sign-off (S1, on J3's routed database without post-route repair) failed
+slack, clocks and record, and left antenna and electrical open, each listed in `signoff/pending`
+with its figure. Hold, port skew, DRC, LVS, routing, IR drop, equivalence and the benches pass.
 
 Closed since R7:
 
@@ -105,28 +104,30 @@ Closed since R7:
 
 Open:
 
-- Setup misses 12.5 ns in the merge loop's second cycle, from the ingress window registers to
-  the table's data enables: at global route by 0.224 ns on 115 endpoints with R8's placement
-  (R10) and by 0.516 ns on 329 endpoints with main's placement (R11, commit a803ebe), and on
-  R13's extracted wires before any post-route repair by 0.843 ns on 417 endpoints, 351 of them
-  the table's enables. At 12.0 ns 981 endpoints fail on R13, with 3,757 instances on their
-  worst paths, about twice the ECO's budget. Three attempts on the loop are recorded: the rebuild (R8), the tree
-  (C5) and the table's late clock (U1, rejected, since hold repair then padded the loop).
+- Setup misses 12.5 ns by 0.870 ns on 581 endpoints at sign-off (S1), worst in the merge loop's
+  second cycle, from the ingress window registers to the table's data enables. On the flow's
+  extraction the post-route repair's sizing reached +0.002 ns on its estimate, but its changes
+  have not been routed (below). Three attempts on the loop are recorded: the rebuild (R8), the
+  tree (C5) and the table's late clock (U1, rejected, since hold repair then padded the loop).
+  At 12.0 ns on S1's slow-corner parasitics (`make eco-set`), 1,277 endpoints fail (-1.370 ns,
+  TNS -663.9 ns), with 5,122 instances on their worst paths against the ECO's budget of 1,836
+  (2% of 91,808).
+- The post-route repair has not routed its changes on the current RTL. On J3's database its one
+  held-net pass stopped with DRT-0206 (20 nets whose driver pin was not reached, among them
+  drivers that the repair had resized) after replacing the incremental global route that had
+  stopped repair_timing with GRT-0703 (S1's record). Trial J5, with the incremental route
+  back, was still routing when this was written. S1 therefore has no slew, capacitance or setup
+  repair after routing, and its 1,167 slew pins are mostly long wires into the route stage's
+  new antenna gates.
 - Antenna rounds after detailed routing stop at their second pass with DRT-0218 (K1, T5).
   Computing every pin's access before the pass left 2,853 violations that 64 iterations did
   not clear (T7). The antennas stage therefore only reports, and the gates that stay over the
   ratio after the repair's single pass stay open. Nets whose gate is already a buf_16 need a
   repeater along the wire, which no stage adds yet.
-- core_clk skew on R13's extracted wires is 0.940 ns at ss against the plan's 0.50 ns. The
-  latest leaves are the port-0 read-capture registers of two index SRAMs (4.50 to 4.85 ns,
-  against 4.35 ns for 99% of the registers), which placement moves to the macros' outer edges
-  in the north and south bands. The clock check would fail on that database.
-- The post-route repair makes timing worse. On R13 it estimated -0.125 ns after sizing, but
-  after routing and a new extraction the block stood at -2.494 ns on 599 endpoints, with 722
-  pins over their slew limit (E3). The buffers that it puts on long wires are sized without
-  parasitics for their new nets (a clkbuf_1 drives 0.203 pF with 3.7 ns of slew). The stage is
-  unchanged until the new nets get an estimate.
-- No finish or sign-off has run on the current RTL, so sign-off's figures are still R7's.
+- core_clk skew is 0.713 ns at ss on S1's final database against the plan's 0.50 ns, so the
+  clock check fails. On R13 (0.940 ns) the latest leaves were the port-0 read-capture registers
+  of two index SRAMs, fed by a long trunk branch whose slew reached 0.947 ns at the far leaf on
+  extracted wires. S1's latest leaves were not analysed.
 - The layer item is not met: met4 carries 5 to 10% of the wire.
 - The merge loop's serial compares are still mapped by synthesis as chains of about 13 cells; a
   trial that mapped the compare alone placed worse (S9).
