@@ -127,7 +127,10 @@ Open:
 - core_clk skew is 0.713 ns at ss on S1's final database against the plan's 0.50 ns, so the
   clock check fails. On R13 (0.940 ns) the latest leaves were the port-0 read-capture registers
   of two index SRAMs, fed by a long trunk branch whose slew reached 0.947 ns at the far leaf on
-  extracted wires. S1's latest leaves were not analysed.
+  extracted wires. On S1's sign-off parasitics at ss, 99% of the registers are clocked within
+  4.02 to 4.46 ns; the latest (4.73 ns) are again index SRAM 0's port-0 capture registers and
+  the ingress tick registers on the same balanced leaves, and the earliest (3.99 ns) are queue
+  buffer words behind their clock gates.
 - The layer item is not met: met4 carries 5 to 10% of the wire.
 - The merge loop's serial compares are still mapped by synthesis as chains of about 13 cells; a
   trial that mapped the compare alone placed worse (S9).
