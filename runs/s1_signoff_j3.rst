@@ -64,8 +64,8 @@ The project's clock check on S1's final database fails on core_clk at ss: insert
 4.587 ns, skew 0.713 ns against 0.50 ns (R13: 0.940 ns). axi_clk (0.493 ns) and ts_clk
 (0.226 ns) pass. On sign-off's ss parasitics the register clock arrivals run from 3.987 ns
 (queue buffer words behind their clock gates) to 4.735 ns (index SRAM 0's port-0 capture
-registers, and the ingress tick registers on the same balanced leaves under
-``clkbuf_leaf_450``), with 99% of them within 4.018 to 4.462 ns.
+registers, and the ingress tick registers on the same balanced leaves), with 99% of them within
+4.018 to 4.462 ns.
 
 At 12.0 ns, ``make eco-set`` on S1's final database and sign-off's slow-corner parasitics gives:
 
