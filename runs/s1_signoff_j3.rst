@@ -67,6 +67,10 @@ The project's clock check on S1's final database fails on core_clk at ss: insert
 registers, and the ingress tick registers on the same balanced leaves), with 99% of them within
 4.018 to 4.462 ns.
 
+On the same database ``make scan-sim`` passes (16 of 16 chains shift their reported lengths,
+107 s) and ``make four-state`` passes (0 of 13 control outputs unknown). ``make equivalence`` was
+not run on S1's commit.
+
 At 12.0 ns, ``make eco-set`` on S1's final database and sign-off's slow-corner parasitics gives:
 
 .. code-block:: text

@@ -46,6 +46,8 @@ Nothing is signed off, and release 1.0 has not been made. The base revision does
 at 12.5 ns. Its first sign-off (S1, on J3's routed database without post-route repair) failed
 slack, clocks and record, and left antenna and electrical open, each listed in `signoff/pending`
 with its figure. Hold, port skew, DRC, LVS, routing, IR drop, equivalence and the benches pass.
+Of the project's own checks on S1's final database, the scan shift and four-state checks pass
+and the clock check fails (core_clk skew 0.713 ns).
 
 Closed since R7:
 
