@@ -94,12 +94,6 @@ Closed since R7:
   with a fresh global route after each, and then adds jumpers. J3 ran it on R11's global route:
   detailed routing reached 0 violations in 23 iterations and 90 minutes, at R13's pace, and left
   520 antenna nets. Diodes are no longer used.
-- The post-route repair makes one routing pass. The fast corner's hold session goes first and
-  leaves its nets unrouted, and the slow corner's session repairs slew, capacitance, setup and
-  hold, gives the gates still over the antenna ratio larger ones, and routes every changed net
-  and its neighbours with the rest held. A second held pass had stopped with DRT-0218 on nets
-  that the first pass held (K1, T5). The nets that the repairs create are estimated from their
-  pins, where E3 had left them without wires.
 - CI passed on a clean clone of commit 88a522c with an empty HOME in 30.7 minutes, while the
   post-route repair of J3 used 8 threads; later commits touch only flow/repair.tcl, the README,
   runs/ and the pending rows.
@@ -114,8 +108,13 @@ Open:
   At 12.0 ns on S1's slow-corner parasitics (`make eco-set`), 1,277 endpoints fail (-1.370 ns,
   TNS -663.9 ns), with 5,122 instances on their worst paths against the ECO's budget of 1,836
   (2% of 91,808).
-- The post-route repair has not routed its changes on the current RTL. On J3's database its one
-  held-net pass stopped with DRT-0206 (20 nets whose driver pin was not reached, among them
+- The post-route repair has not routed its changes on the current RTL. It now makes one routing
+  pass: the fast corner's hold session goes first and leaves its nets unrouted, and the slow
+  corner's session repairs slew, capacitance, setup and hold, gives the gates still over the
+  antenna ratio larger ones, and routes every changed net and its neighbours with the rest
+  held, since a second held pass stopped with DRT-0218 (K1, T5). The nets that the repairs
+  create are estimated from their pins, where E3 had left them without wires. On J3's database
+  that one held-net pass stopped with DRT-0206 (20 nets whose driver pin was not reached, among them
   drivers that the repair had resized) after replacing the incremental global route that had
   stopped repair_timing with GRT-0703 (S1's record). Trial J5, with the incremental route
   back, was still routing when this was written. S1 therefore has no slew, capacitance or setup
