@@ -118,8 +118,8 @@ Open:
   drivers that the repair had resized) after replacing the incremental global route that had
   stopped repair_timing with GRT-0703 (S1's record). Trial J5, with the incremental route
   back, was still routing when this was written. S1 therefore has no slew, capacitance or setup
-  repair after routing, and its 1,167 slew pins are mostly long wires into the route stage's
-  new antenna gates.
+  repair after routing. The five worst of its 1,167 slew pins are inputs of the route stage's
+  new buf_12 antenna gates, and about a tenth of the pins that sign-off lists are such inputs.
 - Antenna rounds after detailed routing stop at their second pass with DRT-0218 (K1, T5).
   Computing every pin's access before the pass left 2,853 violations that 64 iterations did
   not clear (T7). The antennas stage therefore only reports, and the gates that stay over the
