@@ -84,8 +84,8 @@ Closed since R7:
   17 iterations and 74 minutes to 0 violations. The diodes at global route had been the cause of
   R12's and R11's slow routing. repair_antennas legalizes cells around each diode, and routing
   from the guides that it left began with 188,450 violations, against 108,271 without diodes and
-  104,749 with the diodes and a fresh global route after them (D2 to D4). The route stage now
-  routes globally again after the diodes.
+  104,749 with the diodes and a fresh global route after them (D2 to D4). With the diodes and a
+  fresh global route, R14 still had 209 violations after 19 iterations and was stopped.
 - Antennas are fixed by larger gates, not diodes (runs J1 to J3). Every one of R13's 1,453
   antenna nets breaks the side-area ratio of a metal layer with its driver already joined, and
   there a diode_2 raises the limit by about 6%, so R11 needed 16,515 diodes and still left 101
