@@ -255,7 +255,7 @@ the sky130hd platform files of OpenROAD-flow-scripts in `$FLOW_HOME`, and the si
 | `make signoff-eco` | the ECO database, its hand-off views, `signoff run signoff/drr_eco.toml`, the change budget and the scan and clock checks on it |
 | `make views`, `make eco-views` | hand-off views of the base and the ECO revision: GDS, LEF, netlist, Liberty and SPEF at ss, tt and ff, SDC for each mode |
 | `make eco-budget-bad` | the change budget check on a database with 3% of its cells resized, which must fail |
-| `make global-route`, `make route`, `make antennas`, `make repair` | global routing with hold repaired one corner at a time; diodes, a fresh global route and detailed routing; antenna rounds on the routed database; the post-route repair on extracted parasitics |
+| `make global-route`, `make route`, `make antennas`, `make repair` | global routing with hold repaired one corner at a time; larger gates at antenna sinks with a fresh global route, jumpers and detailed routing; an antenna report on the routed database; the post-route repair on extracted parasitics, one corner a session, with one routing pass |
 | `make eco-set` | the endpoints that would fail at 12.0 ns on sign-off's slow-corner parasitics, and the instances on their paths against 2% |
 | `make picture` | `runs/layout.png` from the final database |
 | `make picture-merger` | the merge loop's and the page index's registers over the macros, from the placed database |
