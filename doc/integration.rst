@@ -7,9 +7,11 @@ macros, routes its signals on met1 to met4 and brings its supplies out as met5 s
 revisions share the same pins, macros, power grid and clock roots: the base revision at 12.5 ns
 and the next stepping at 12.0 ns, which is to be reached by timing ECO on the routed database.
 
-Neither revision is signed off. The last full run of the base revision is R7, whose sign-off
-ended in SIGNOFF FAIL on setup, hold, antennas, slew and the clock tree. The Status section of
-the README lists these open items. The ECO to 12.0 ns has not started. Every figure below names
+Neither revision is signed off. The last sign-off of the base revision is S1, on the current
+RTL's routed database without post-route repair, which ended in SIGNOFF FAIL on setup (-0.870
+ns at ss), antennas (520 nets), slew, capacitance and clock-pin slew; hold and the port
+registers' window pass. The Status section of the README lists these open items. Figures from
+R7 below describe the frozen RTL of an earlier run. The ECO to 12.0 ns has not started. Every figure below names
 the run that made it, and a figure from R7 describes a database that has not passed sign-off.
 
 Pins

@@ -558,8 +558,9 @@ Only the changed nets are routed. While the detailed router runs, every other ro
 special, with its wires copied as special wires that the router reads as fixed shapes, and it is
 made regular again with its own wires afterwards. The wires of the untouched nets therefore stay
 exactly as the base has them, and a change of a few tens of nets routes in under a minute
-instead of a full detailed route. The diodes of a round and the antenna rounds of the base flow
-are routed the same way. A change as large as the first round's (about 3,800 nets) has not yet
+instead of a full detailed route. The antenna gates of a round and the base flow's post-route
+repair are routed the same way, in one pass, since a second held pass on the same database
+stopped with DRT-0218 (run K1). A change as large as the first round's (about 3,800 nets) has not yet
 been routed to the end with held nets.
 
 The change budget is 2% of the frozen instances. Every instance with a signal pin counts, logic,
