@@ -94,9 +94,8 @@ Closed since R7:
   with a fresh global route after each, and then adds jumpers. J3 ran it on R11's global route:
   detailed routing reached 0 violations in 23 iterations and 90 minutes, at R13's pace, and left
   520 antenna nets. Diodes are no longer used.
-- CI passed on a clean clone of commit 88a522c with an empty HOME in 30.7 minutes, while the
-  post-route repair of J3 used 8 threads; later commits touch only flow/repair.tcl, the README,
-  runs/ and the pending rows.
+- CI passed on a clean clone of commit 52d39a6 with an empty HOME in 28.9 minutes, while trial
+  J5 used 8 threads; later commits touch only the README and runs/.
 
 Open:
 
