@@ -452,3 +452,14 @@ not reach that figure.
      - 218 after the fourth iteration
      - -
      - ``s1_signoff_j3.rst``
+   * - J5
+     - c9639ee, J3's antennas database, repair stage of f9d10e9 with the incremental global route and no placement estimate (trial branch)
+     - post-route repair, detailed routing stopped by hand after 11 iterations
+     - -0.698 before repair (flow extraction)
+     - -138.9
+     - -
+     - -
+     - -
+     - 2,899 after the eleventh iteration
+     - -
+     - ``s1_signoff_j3.rst``

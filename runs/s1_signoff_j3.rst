@@ -123,8 +123,9 @@ over their slew limit and 6 over capacitance. At ff alone: hold +0.005 ns, no se
      - the same 20 nets, the same DRT-0206
    * - J5 (trial on f9d10e9)
      - the incremental global route of E3 around the repairs, no placement estimate
-     - running when this record was written; it passed the fourth iteration (11,066
-       violations)
+     - no DRT-0206, but slow: 58,274 violations after the first iteration, 11,066 after the
+       fourth and 2,899 after the eleventh, 74 minutes in; stopped when the work landed. Its
+       script change stays on the trial's own branch and is not on main.
 
 The fast corner's hold session (2 hold buffers, hold +0.022 ns at ff) ran in attempts 4, 5 and
 J4 without trouble.

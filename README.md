@@ -116,7 +116,8 @@ Open:
   that one held-net pass stopped with DRT-0206 (20 nets whose driver pin was not reached, among them
   drivers that the repair had resized) after replacing the incremental global route that had
   stopped repair_timing with GRT-0703 (S1's record). Trial J5, with the incremental route
-  back, was still routing when this was written. S1 therefore has no slew, capacitance or setup
+  back and no placement estimate, did not stop with DRT-0206 but converged slowly: 2,899
+  violations after eleven iterations and 74 minutes, when it was stopped as the work landed. S1 therefore has no slew, capacitance or setup
   repair after routing. The five worst of its 1,167 slew pins are inputs of the route stage's
   new buf_12 antenna gates, and about a tenth of the pins that sign-off lists are such inputs.
 - Antenna rounds after detailed routing stop at their second pass with DRT-0218 (K1, T5).
