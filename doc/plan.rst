@@ -189,6 +189,13 @@ met3 and met4.
   loaded OpenSTA gives axi_clk the slow corner's latency up to its divider at the fast corner too.
 - core_clk's leaves are balanced last. Where its mean is still short of axi_clk's, the end of the
   window is raised by the difference, so that the two means meet at the slow corner.
+- The post-route repair balances core_clk's leaves once more, on the flow's extraction at ss.
+  A leaf whose earliest register is later than 99% of the registers by more than a tenth of the
+  window loses the clkbuf_16 that the balancing put between it and a trunk net, and every leaf
+  that ends more than 0.46 ns before the latest remaining register gets a clkbuf_2 ahead of its
+  driver. On J3's routed database the latest registers (index SRAM 0's port-0 capture and the
+  ingress tick registers) were such isolated groups, one stage later than their trunk's other
+  loads once the wires were extracted.
 
 The targets hold on extracted wires at every corner, and the clock check fails on the final
 database when a clock's skew exceeds its target.
@@ -529,6 +536,11 @@ The 80 MHz layout must already be close to 12.0 ns. From the first placement we 
 the slack at 12.5 ns, the number of endpoints that would fail at 12.0 ns, and we keep it small
 enough for resizing and buffering of at most 2% of the instances.
 
+The post-route repair of the base revision repairs setup at ss with a margin of 0.17 ns on the
+flow's extraction, because sign-off's extraction read the worst setup slack of J3's routed
+database 0.17 ns lower than the flow's (-0.870 against -0.698 ns, run S1). The margin also leaves
+the 12.0 ns ECO fewer endpoints to repair.
+
 ECO rounds
 ----------
 
@@ -554,14 +566,16 @@ stays at the 0.375 ns that the limits ask for.
      - ff_n40C_1v95
      - hold repair
 
-Only the changed nets are routed. While the detailed router runs, every other routed net is made
-special, with its wires copied as special wires that the router reads as fixed shapes, and it is
-made regular again with its own wires afterwards. The wires of the untouched nets therefore stay
-exactly as the base has them, and a change of a few tens of nets routes in under a minute
-instead of a full detailed route. The antenna gates of a round and the base flow's post-route
-repair are routed the same way, in one pass, since a second held pass on the same database
-stopped with DRT-0218 (run K1). A change as large as the first round's (about 3,800 nets) has not yet
-been routed to the end with held nets.
+Only the changed nets are routed. The unchanged cells are locked while the new and resized ones
+are legalized, the nets whose pins changed or moved lose their wires, an incremental global route
+from the stored guides gives them new guides, and a plain detailed route follows. The router
+keeps the routed nets in its first iterations and routes the nets without wires among them, so
+the wires of the other nets change only where the router must make room. The base flow's
+post-route repair routes its changes the same way. An earlier scheme held every other net as
+fixed special wiring during the route; it routed 22 hold buffers in 33 s on R7's database, but a
+change of about 3,000 nets started from 58,274 violations and still had 2,899 after eleven
+iterations and 74 minutes (trial J5), and a second held pass on one database stopped with
+DRT-0218 (trial K1).
 
 The change budget is 2% of the frozen instances. Every instance with a signal pin counts, logic,
 registers, buffers, the clock tree, tie cells, diodes and macros alike. Fill, decap and tap cells

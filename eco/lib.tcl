@@ -8,6 +8,7 @@ proc eco_open {corner} {
   uplevel #0 {
     source flow/setup.tcl
     source flow/lib/flow.tcl
+    source flow/route_changes.tcl
     read_db $::env(ECO_INPUT)
     set_dont_use [dont_use_cells]
     source $platform_dir/setRC.tcl
@@ -19,6 +20,9 @@ proc eco_open {corner} {
   if {![file exists $spef]} {
     error "$spef is missing: the round needs the extracted parasitics of its input database"
   }
+  # The placement estimate comes first, so that the nets that the round creates or changes are
+  # estimated from their pins; the extraction replaces it on every other net.
+  estimate_parasitics -placement
   read_spef $spef
   set ::clock_tree_built 1
   uplevel #0 {read_mode $::env(ECO_SDC)}
@@ -38,26 +42,10 @@ proc eco_open {corner} {
   set_global_routing_layer_adjustment met3 0.0
   set_global_routing_layer_adjustment met4 0.0
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  global_route -start_incremental
 }
 
-# Unchanged cells are LOCKED while the new and resized ones are legalized, so that only those
-# move, and PLACED again afterwards.
 proc eco_legalize {} {
-  set block [ord::get_db_block]
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::eco_before insts $name]} continue
-    if {[lindex [dict get $::eco_before insts $name] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
+  legalize_changes $::eco_before
 }
 
 # ANTENNAS
@@ -112,25 +100,19 @@ proc eco_finish {} {
 
   # PLACEMENT AND ROUTING
   eco_legalize
-  lassign [layout_changes $::eco_before] insts nets
-  puts "eco: [llength $insts] instances new, resized or moved, [llength $nets] nets to route"
-  unroute_nets $nets
-  global_route -end_incremental -congestion_report_file $output/congestion.rpt
-  detailed_route_retried $output/route_drc.rpt $nets
+  lassign [route_changes $::eco_before $output/route_drc.rpt $output/congestion.rpt] insts nets
 
   # ANTENNAS
-  # The diode nets keep their global routes, and the router extends them to the diodes. Another
-  # incremental global route here took the wires off about 7,800 nets that the round never
-  # touched.
+  # The diode nets are routed again with the diodes. An incremental global route here once took
+  # the wires off about 7,800 nets that the round never touched; the plain detailed route that
+  # follows routes such nets again.
   set violating [eco_antenna_nets $nets $output/antennas.txt]
   if {[dict size $violating]} {
     puts "eco: [dict size $violating] routed nets break an antenna rule"
     set ::eco_before [layout_snapshot]
     set diodes [eco_add_diodes $violating]
     eco_legalize
-    lassign [layout_changes $::eco_before] diode_insts diode_nets
-    unroute_nets $diode_nets
-    detailed_route_retried $output/route_drc_antennas.rpt $diode_nets
+    lassign [route_changes $::eco_before $output/route_drc_antennas.rpt $output/congestion_antennas.rpt] diode_insts diode_nets
     set violating [eco_antenna_nets $nets $output/antennas.txt]
     puts "eco: $diodes diodes added, [dict size $violating] routed nets still break an antenna rule"
   }
@@ -162,12 +144,7 @@ proc eco_finish {} {
   write_verilog -remove_cells $physical_only $output/routed.v
   write_db $output/routed.odb.tmp
 
-  set markers 0
-  if {[file exists $output/route_drc.rpt]} {
-    set file [open $output/route_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $file]]
-    close $file
-  }
+  set markers [drc_markers [expr {[file exists $output/route_drc_antennas.rpt] ? "$output/route_drc_antennas.rpt" : "$output/route_drc.rpt"}]]
   set report [open $output/round.txt w]
   puts $report "corner $::eco_corner, [llength $insts] instances new, resized or moved in this round, [llength $nets] nets routed again"
   puts $report "DRC markers after detailed routing: $markers"

@@ -13,7 +13,7 @@ ECO_BASE_PARASITICS := build/signoff/drr/parasitics
 ECO_CORNERS := ss_100C_1v60 ff_n40C_1v95
 ECO_STAMPS := $(ECO)/stamps
 ECO_LOGS := $(ECO)/logs
-ECO_INPUTS = eco/lib.tcl $(FLOW_LIB) $(SDC_FILES) $(SRAM_LIBS) $(FAST_LIB) $(SLOW_LIB)
+ECO_INPUTS = eco/lib.tcl flow/route_changes.tcl flow/reroute.tcl $(FLOW_LIB) $(SDC_FILES) $(SRAM_LIBS) $(FAST_LIB) $(SLOW_LIB)
 ECO_SETTINGS = NUM_THREADS=$(NUM_THREADS) PERIOD=$(ECO_PERIOD)
 
 .PHONY: eco eco-views signoff-eco

@@ -1,0 +1,119 @@
+# CLOCK SKEW ON EXTRACTED WIRES
+# The tree is balanced on the placement estimate (flow/clock_balance.tcl). On J3's routed
+# database, extracted by the flow, core_clk's registers were clocked from 3.874 to 4.587 ns at
+# ss, against the plan's 0.50 ns of skew, while 98% of them lay within 3.955 to 4.368 ns (trial
+# M3). The latest were index SRAM 0's port-0 capture registers and the ingress tick registers,
+# each group behind a clkbuf_16 that the balancing had put between them and a trunk net, so
+# that they are one stage later than the trunk's other loads. The earliest were the request
+# words of pacer buffer 0, behind their clock gate. The repair works on leaves, the nets that
+# drive register clock pins, in one round on the parasitics loaded:
+# - a leaf whose earliest register is later than the window loses the balancing buffer that
+#   drives it, where it has one, and its registers join the buffer's input net;
+# - a leaf whose latest register is earlier than the window gets a clkbuf_2 ahead of its
+#   driver's clock input, as the tree stage's balancing adds them.
+# The window is skew_window wide and ends at the latest register that no bypass moves.
+
+proc skew_leaves {clock corner} {
+  set leaves [dict create]
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $latencies $clock]} {
+    error "clock skew: no register of $clock has a clock arrival"
+  }
+  dict for {pin corners} [dict get $latencies $clock] {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set arrival [expr {[dict get $corners $corner] * 1e9}]
+    if {![dict exists $leaves $net]} {
+      dict set leaves $net [list $arrival $arrival [list $pin]]
+      continue
+    }
+    lassign [dict get $leaves $net] early late pins
+    dict set leaves $net [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}] [lappend pins $pin]]
+  }
+  return $leaves
+}
+
+proc skew_range {leaves} {
+  set values [concat {*}[lmap {net range} $leaves {lrange $range 0 1}]]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+proc repair_clock_skew {clock corner skew_window} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves [skew_leaves $clock $corner]
+  lassign [skew_range $leaves] earliest latest
+  puts [format "clock skew: %s before, %.3f to %.3f ns at %s, skew %.3f ns" $clock $earliest $latest $corner [expr {$latest - $earliest}]]
+
+  # The window ends at the latest register outside the leaves that a bypass takes. A leaf is
+  # bypassed only where its earliest register is later than 99% of the clock's registers by more
+  # than a tenth of the window, which keeps the bypasses to clear outliers. The delays go in
+  # first, since insert_buffer refuses the parasitics that the bypasses' odb edits leave
+  # (EST-0104, trial M3).
+  set values [lsort -real [concat {*}[lmap {net range} $leaves {lrange $range 0 1}]]]
+  set bulk [lindex $values [expr {int(0.99 * ([llength $values] - 1))}]]
+  set bypasses {}
+  set kept_latest $earliest
+  dict for {net range} $leaves {
+    lassign $range early late pins
+    set driver NULL
+    if {$early > $bulk + 0.1 * $skew_window} {
+      foreach iterm [[$block findNet $net] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+    }
+    if {$driver ne "NULL" && [string match clock_balance_* [$driver getName]] && [string match *clkbuf* [[$driver getMaster] getName]] \
+      && [[$driver findITerm A] getNet] ne "NULL"} {
+      lappend bypasses $net $driver
+    } else {
+      set kept_latest [expr {max($kept_latest, $late)}]
+    }
+  }
+
+  # Early leaves
+  set low [expr {$kept_latest - $skew_window}]
+  set delayed 0
+  dict for {net range} $leaves {
+    lassign $range early late pins
+    if {$late >= $low} continue
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+    if {[llength $driver] != 1} {
+      error "clock skew: leaf $net has [llength $driver] drivers"
+    }
+    set name [expr {[string match *dlclkp* [get_property $driver ref_name]] ? "CLK" : "A"}]
+    set input [get_pins -quiet -of_objects $driver -filter "lib_pin_name == $name"]
+    if {$input eq ""} {
+      error "clock skew: no clock input on [get_full_name $driver], the driver of leaf $net"
+    }
+    set location [[sta::sta_to_db_inst $driver] getLocation]
+    set buffer clock_skew_[incr ::clock_skew_count]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [get_full_name [get_nets -of_objects $input]] \
+      -load_pins [list $input] -buffer_name $buffer -net_name $buffer \
+      -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+    puts [format "clock skew: %s (%d registers, %.3f to %.3f ns) delayed by %s" $net [llength $pins] $early $late $buffer]
+    incr delayed
+  }
+
+  # Late leaves
+  foreach {net driver} $bypasses {
+    lassign [dict get $leaves $net] early late pins
+    set dbnet [$block findNet $net]
+    set upper [[$driver findITerm A] getNet]
+    foreach iterm [$dbnet getITerms] {
+      if {[$iterm getInst] eq $driver} continue
+      $iterm disconnect
+      $iterm connect $upper
+    }
+    puts [format "clock skew: %s (%d registers, %.3f to %.3f ns) joins %s, %s removed" $net [llength $pins] $early $late \
+      [$upper getName] [$driver getName]]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $dbnet
+  }
+  set bypassed [expr {[llength $bypasses] / 2}]
+
+  lassign [skew_range [skew_leaves $clock $corner]] earliest latest
+  puts [format "clock skew: %s after %d bypasses and %d delays, %.3f to %.3f ns at %s, skew %.3f ns" $clock \
+    $bypassed $delayed $earliest $latest $corner [expr {$latest - $earliest}]]
+  return [list $bypassed $delayed]
+}

@@ -1,0 +1,80 @@
+M1 to M5: routing the post-route repair, and core_clk's skew on extracted wires
+===============================================================================
+
+All five trials read J3's antennas database (RTL c9639ee, route stage of b385d20, the base of
+sign-off run S1), at 8 threads unless stated. Before them the repair stage routed its changes
+with every other net held as fixed special wiring, which either stopped (DRT-0206, DRT-0218) or
+converged slowly (J5: 58,274 violations after the first iteration, 2,899 after the eleventh).
+
+M1: a plain detailed route on a routed database
+-----------------------------------------------
+
+Every 400th signal net (0.25%) lost its wires, and ``detailed_route`` ran with no net held.
+The router kept the routed nets: its first iteration was 70% done after 41 s with 357
+violations. It then stopped with ``DRT-1231 Pin u_pacer.g_buffer[4].u_bucket.threshold[10]$_DFF_PN0_/RESET_B
+does not have access point``, on a reset net that the probe had not touched.
+
+M2: the repair with the incremental global route during the repairs
+-------------------------------------------------------------------
+
+``global_route -start_incremental`` before the repairs and ``estimate_parasitics
+-global_routing`` under the extraction stopped repair_design at once:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_089156_/Y' and net '_037167_' at grid (2004450, 1804350): found route to 1 pins, expected 2
+
+The stored guides of some nets reach only part of their pins (the estimate also warned
+``EST-0026 Missing route to pin`` on others). The second attempt went back to the placement
+estimate under the extraction and started the incremental route only after the edits, with each
+changed cell stepped one site aside and back so that the router marks its nets. repair_timing
+reached +0.058 ns against its margin of 0.17 ns (11 endpoints left), 1,496 instances changed and
+3,324 nets lost their wires. Detailed routing stopped three times with DRT-1231 on RESET_B pins
+of three reset nets (the retry takes the named net's wires off each time), then ran: 48,699
+violations after the first iteration, 32,097 after the second. It was stopped there for M4,
+which carries the same repairs and the skew step.
+
+M3: core_clk's registers on the flow's extraction
+-------------------------------------------------
+
+On J3's database with the flow's extraction at ss, 12,248 core_clk registers are clocked from
+3.874 to 4.587 ns, 98% of them within 3.955 to 4.368 ns. The 41 latest are index SRAM 0's
+port-0 capture registers and the ingress tick registers:
+
+.. code-block:: text
+
+   4.587 u_index.port0_capture[0][23]$_DFF_P_/CLK
+   CHAIN u_index.port0_capture[0][23]$_DFF_P_/CLK: clock_balance_155648285(clkbuf_16,fo7) <- clkbuf_leaf_449_core_clk_regs(clkbuf_16,fo2) <- clkbuf_6_53__f_core_clk_regs(clkbuf_16,fo13) <- ...
+
+Each such group sits behind a clkbuf_16 that the tree stage's balancing put between it and a
+trunk net, one stage below the trunk's other loads. The earliest are pacer buffer 0's request
+words behind their clock gate (3.874 ns). The new step (``flow/clock_skew.tcl``) bypasses such
+isolating buffers where a leaf lies wholly above 99% of the registers by more than a tenth of
+the window, and puts a clkbuf_2 ahead of every leaf that ends more than the window before the
+latest remaining register. On the placement estimate for the new nets and the extraction for the
+rest, a window of 0.45 ns gave 9 bypasses and 252 delays and 0.454 ns of skew; setup (-0.70 ns)
+and hold (+0.30 ns) were unchanged at ss. The first attempt stopped with EST-0104 in
+insert_buffer after the bypasses' odb edits, so the delays now go in first.
+
+M4: the repair with the skew step
+---------------------------------
+
+The window is 0.46 ns: 9 bypasses and 212 delays, skew 0.713 to 0.471 ns on the estimate.
+repair_design then resized 445 cells and added 175 buffers (658 slew and 6 capacitance pins),
+repair_timing reached +0.141 ns against its margin (3 endpoints left, 127 resized, 34 added,
+7 removed, 130 pin swaps), and the antenna step made 209 buffers buf_16 and inserted 491
+buf_12. 1,680 instances changed and 3,654 nets lost their wires. After the same three DRT-1231
+retries, detailed routing stopped converging:
+
+.. code-block:: text
+
+   49250 32305 31455 28393 27530 27297 27211 27179 27156   (violations after each iteration)
+
+The new and larger cells stand on wires of unchanged nets that were laid over the empty rows,
+and the router did not move those wires. M4 was stopped after the ninth iteration.
+
+M5: nets beside the changed cells routed again
+----------------------------------------------
+
+As M4, and every net whose wires pass within 1 um of a changed cell also loses its wires
+(12,840 nets) and is routed within its stored guides.
