@@ -231,10 +231,11 @@ $(BUILD)/4_2_antennas.odb: $(STAMPS)/antennas
 	STAGE_SCRIPTS=flow/antennas.tcl STAGE_OUTPUT=$@.tmp $(OPENROAD) flow/lib/stage.tcl 2>&1 | tee $(LOGS)/antennas.log
 	mv -f $@.tmp $@
 
-# Post-route repair on extracted wires, one session for each corner: the slow corner's session
-# repairs slew, capacitance, setup and hold and gives the gates over the antenna ratio larger
-# ones, the fast corner's session repairs hold, and each routes what it changed.
-REPAIR_CORNERS := ss_100C_1v60 ff_n40C_1v95
+# Post-route repair on extracted wires, one session for each corner: the fast corner's session
+# repairs hold and leaves its nets unrouted, and the slow corner's session balances core_clk's
+# leaves, repairs slew, capacitance, setup and hold, gives the gates over the antenna ratio
+# larger ones and routes the block again.
+REPAIR_CORNERS := ff_n40C_1v95 ss_100C_1v60
 
 $(STAMPS)/repair: FORCE $(BUILD)/4_2_antennas.odb
 	$(call stamp,$(BUILD)/4_2_antennas.odb flow/repair.tcl flow/route_changes.tcl flow/clock_skew.tcl flow/reroute.tcl flow/antenna_buffers.tcl flow/sram_antennas.tcl flow/route_layers.tcl $(LATE_INPUTS),$(PHYSICAL_SETTINGS) $(REPAIR_CORNERS))

@@ -14,26 +14,28 @@ proc eco_open {corner} {
     source $platform_dir/setRC.tcl
   }
 
-  # The round times on extracted wires, never on estimates: sign-off's extraction of the base
-  # database for the first round, the previous round's own for the others.
-  set spef $::env(ECO_PARASITICS)/$corner.spef
-  if {![file exists $spef]} {
-    error "$spef is missing: the round needs the extracted parasitics of its input database"
-  }
-  # The placement estimate comes first, so that the nets that the round creates or changes are
-  # estimated from their pins; the extraction replaces it on every other net.
-  estimate_parasitics -placement
-  read_spef $spef
-  set ::clock_tree_built 1
-  uplevel #0 {read_mode $::env(ECO_SDC)}
-  eco_report "$::eco_corner before"
-
   # Fill comes out first, so that new and resized cells find room and new wires meet no fill.
+  # It comes out ahead of the parasitics, since the estimate refuses a later resizer command
+  # after such odb edits (EST-0104, trial E4).
   set block [ord::get_db_block]
   foreach fill [$block getFills] {
     odb::dbFill_destroy $fill
   }
   remove_fillers
+
+  # The round times on extracted wires: sign-off's extraction of the base database for the
+  # first round, the previous round's own for the others. The placement estimate comes first,
+  # so that the nets that the round creates or changes are estimated from their pins; the
+  # extraction replaces it on every other net.
+  set spef $::env(ECO_PARASITICS)/$corner.spef
+  if {![file exists $spef]} {
+    error "$spef is missing: the round needs the extracted parasitics of its input database"
+  }
+  estimate_parasitics -placement
+  read_spef $spef
+  set ::clock_tree_built 1
+  uplevel #0 {read_mode $::env(ECO_SDC)}
+  eco_report "$::eco_corner before"
   set ::eco_before [layout_snapshot]
 
   set_routing_layers -signal met1-met4 -clock met3-met4

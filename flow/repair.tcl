@@ -5,7 +5,7 @@ read_mode $::env(CLOCKED_SDC)
 source flow/sram_antennas.tcl
 set block [ord::get_db_block]
 
-# One corner is loaded, as sign-off times it. The make rule runs the slow corner first.
+# One corner is loaded, as sign-off times it. The make rule runs the fast corner first.
 if {[llength $corners] != 1} {
   error "repair: [llength $corners] corners loaded, set FLOW_CORNER to one of them"
 }
@@ -78,27 +78,19 @@ if {$corner eq $slow_corner} {
 }
 
 # LEGALIZATION AND ROUTING
+# The fast corner's session goes first and leaves the nets that it changed without wires. The
+# slow corner's session routes the whole block again from a fresh global route, since routing
+# only the changed nets and their neighbours on J3's database did not converge: without the
+# neighbours it stalled at about 27,000 violations (trial M4), and with them it rose from
+# 112,196 to 195,758 violations at the fifth iteration (trial M5). A fresh route of J3's
+# placement reached 0 violations in 23 iterations.
 source flow/route_changes.tcl
 legalize_changes $before
-lassign [route_changes $before $report_dir/repair_${corner}_drc.rpt $report_dir/congestion_repair_$corner.rpt] changed nets
-
-# SECOND ANTENNA ROUND
-# Routing the changes leaves some gates over the antenna ratio, on the changed nets and on
-# nets that the router laid anew. They get larger gates too, and only those are routed again.
-# The slack filter of the antenna gates reads the placement estimate here.
-if {$corner eq $slow_corner} {
-  set antennas [check_antennas -report_file $report_dir/repair_${corner}_antennas_routed.txt]
-  puts "repair: $antennas antenna nets after the first routing pass"
-  if {$antennas > 0} {
-    set before_antennas [layout_snapshot]
-    estimate_parasitics -placement
-    antenna_buffers [antenna_report_sinks $report_dir/repair_${corner}_antennas_routed.txt] 0.8
-    legalize_changes $before_antennas
-    lassign [route_changes $before_antennas $report_dir/repair_${corner}_drc.rpt $report_dir/congestion_repair_${corner}_antennas.rpt] \
-      antenna_changed antenna_nets
-    set changed [lsort -unique [concat $changed $antenna_changed]]
-    set nets [lsort -unique [concat $nets $antenna_nets]]
-  }
+lassign [layout_changes $before] changed nets
+if {$corner ne $slow_corner} {
+  unroute_nets $nets
+} else {
+  reroute_all $report_dir/repair_${corner}_drc.rpt $report_dir/congestion_repair_$corner.rpt
 }
 
 # REPORTS
@@ -112,8 +104,12 @@ file delete $routed_db
 report_stage repair_$corner
 report_electrical repair_$corner
 set report [open $report_dir/repair_$corner.txt a]
-puts $report "instances new, resized or moved: [llength $changed]; nets routed again: [llength $nets]"
-puts $report "DRC markers after detailed routing: $markers"
+puts $report "instances new, resized or moved: [llength $changed]; nets with changed pins: [llength $nets]"
+if {$corner eq $slow_corner} {
+  puts $report "DRC markers after detailed routing: $markers"
+} else {
+  puts $report "nets left without wires for the slow corner's session: [llength $nets]"
+}
 puts $report "nets breaking antenna rules: $antennas"
 close $report
 puts "repair: [llength $changed] instances changed, $markers DRC markers, $antennas antenna nets"

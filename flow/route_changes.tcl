@@ -79,6 +79,22 @@ proc route_changes {before drc_report congestion_report} {
   return [list $changed [concat $nets $neighbours]]
 }
 
+# The whole block routed again: every signal net loses its wires, a fresh global route with
+# jumpers for the antenna ratio, as the route stage makes it, and a full detailed route.
+proc reroute_all {drc_report congestion_report} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  puts "reroute: $count nets lost their wires"
+  global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose -resistance_aware
+  repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -iterations 3 -ratio_margin 10
+  detailed_route_retried $drc_report
+}
+
 # Violation markers in a detailed router's report, none where it wrote no report.
 proc drc_markers {drc_report} {
   if {![file exists $drc_report]} {

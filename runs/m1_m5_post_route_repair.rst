@@ -78,3 +78,23 @@ M5: nets beside the changed cells routed again
 
 As M4, and every net whose wires pass within 1 um of a changed cell also loses its wires
 (12,840 nets) and is routed within its stored guides.
+After the same three DRT-1231 retries, detailed routing ran as below and was stopped after the
+fifth iteration, at about 5 minutes an iteration:
+
+.. code-block:: text
+
+   185873 131587 126988 112196 195758   (violations after each iteration)
+
+The first three iterations keep the routed nets fixed; once the router could rip them up, the
+count rose. A fresh global and detailed route of the same placement (J3's route stage) had
+104,153 violations after the first iteration and 8,013 after the fifth.
+
+Consequence
+-----------
+
+The repair stage no longer routes only what it changed. The fast corner's session goes first
+and leaves the nets that it changed without wires, and the slow corner's session, after its
+repairs, takes the wires off every signal net and routes the block again from a fresh global
+route with jumpers (``reroute_all`` in ``flow/route_changes.tcl``), as the route stage does. The
+ECO rounds keep the incremental route of the changed nets and their neighbours, since an ECO's
+change is smaller (trial E4).
