@@ -1,6 +1,9 @@
 # ROUTING A CHANGE ON A ROUTED DATABASE
-# The post-route repair and each ECO round edit a routed block and route only what they changed.
-# Both take a layout_snapshot (flow/lib/flow.tcl) before their edits and call these afterwards.
+# Each ECO round edits a routed block and routes only what it changed (route_changes); the
+# post-route repair, whose change is larger, routes the whole block again (reroute_all): on
+# J3's database the repair's 1,680 changed instances, with 3,654 changed nets and 12,840 beside
+# them, rose from 112,196 to 195,758 violations at the fifth iteration (trial M5). Both take a
+# layout_snapshot (flow/lib/flow.tcl) before their edits and call these afterwards.
 # nets_beside comes from flow/reroute.tcl.
 source flow/reroute.tcl
 
