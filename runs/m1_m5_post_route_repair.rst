@@ -61,7 +61,7 @@ M4: the repair with the skew step
 
 The window is 0.46 ns: 9 bypasses and 212 delays, skew 0.713 to 0.471 ns on the estimate.
 repair_design then resized 445 cells and added 175 buffers (658 slew and 6 capacitance pins),
-repair_timing reached +0.141 ns against its margin (3 endpoints left, 127 resized, 34 added,
+repair_timing reached +0.141 ns on its estimate (3 endpoints inside its margin, 127 resized, 34 added,
 7 removed, 130 pin swaps), and the antenna step made 209 buffers buf_16 and inserted 491
 buf_12. 1,680 instances changed and 3,654 nets lost their wires. After the same three DRT-1231
 retries, detailed routing stopped converging:
@@ -98,3 +98,76 @@ repairs, takes the wires off every signal net and routes the block again from a 
 route with jumpers (``reroute_all`` in ``flow/route_changes.tcl``), as the route stage does. The
 ECO rounds keep the incremental route of the changed nets and their neighbours, since an ECO's
 change is smaller (trial E4).
+
+M6: the repair with a fresh route of the whole block
+----------------------------------------------------
+
+The repair stage of b2b34ff on J3's antennas database, 8 threads. The fast corner's session
+found 2 hold endpoints within its margin at ff (worst +0.019 ns), resized 2 cells (hold +0.022
+ns) and left their nets without wires. The slow corner's session made the same repairs as M4
+(9 bypasses and 212 delays, skew 0.471 ns on the estimate; 445 resized and 175 buffers for slew
+and capacitance; setup +0.141 ns on the estimate, 3 endpoints inside the 0.17 ns margin; 209 buf_16 and 491 buf_12 antenna
+gates), then took the wires off all 91,830 signal nets. The fresh global route had no
+overflow (8,962,941 um), found 362 antenna violations at a 10% margin and left 188 after 200
+jumpers on 182 nets. Detailed routing, after the same three DRT-1231 retries, tracked J3's
+route of the same placement:
+
+.. code-block:: text
+
+   J3: 104153 70406 66556 20348 8013 4567 3036 2574 1865 1309 523 179 88 59 26 26 2 2 2 2 1 1 0
+   M6: 106025 73154 66697 20509 8580 5073 3100 2411 2047 1346 418 229 194 166 122 117 82 82 22 10 10 1 1 1 1 1 1 0
+
+It reached 0 violations after 28 iterations (``detailed route: every net, 7617 s``; J3's took
+5,394 s), and the slow session took 8,118 s in all. On the flow's extraction of the routed
+result at ss, before and after the repair (J3's database, then M6's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (J3)
+     - after (M6)
+   * - setup WNS, TNS, endpoints
+     - -0.698 ns, -138.9 ns, 486
+     - -0.537 ns, -94.1 ns, 341
+   * - hold at ss
+     - +0.316 ns
+     - +0.226 ns
+   * - pins over the slew limit, over the capacitance limit
+     - 956, 6
+     - 642, 2
+   * - nets over an antenna ratio
+     - 520
+     - 432
+   * - core_clk insertion delay and skew
+     - 3.874 to 4.587 ns, 0.713 ns
+     - 3.972 to 4.506 ns, 0.534 ns
+   * - axi_clk skew
+     - 0.493 ns
+     - 0.530 ns
+   * - DRC markers after detailed routing
+     - 0
+     - 0
+
+Setup came out 0.68 ns worse than the repair's own estimate (+0.141 ns, with 3 endpoints inside
+the 0.17 ns margin): the repairs were sized on J3's wires, and the fresh route lays other
+wires. The skew step reached 0.534 ns where its estimate gave 0.471 ns, and it left axi_clk
+alone, whose skew rose from 0.493 to 0.530 ns with the new wires. The project's clock check on
+M6's final database fails on both (``make clock-check``, func at ss).
+
+The project's scan shift check passed on M6's final database (16 of 16 chains), with the chain
+list of J3's stage reports, since the repair stage does not restitch.
+
+Sign-off of M6 (S2) and the loss of M6's databases
+--------------------------------------------------
+
+``signoff run signoff/drr.toml -j 8`` was started on M6's final database, in M6's clone of
+b2b34ff. The machine was shut down before it ended, and the clone, its databases, its logs and
+the layout picture of M6 were lost with it, so no report of S2 exists. Of the checks whose
+result it had printed by then, design, size, structure, bench, equiv, crossings, grid,
+placement, coverage, gatesim, parasitics, corners, power, macros, ir, mutants, constrained,
+exceptions, sdc, routing and rtl had passed; antenna, electrical and clocks were open
+(clocks 20 of 22 items) and slack failed on setup (41 of 42 items). drc, lvs and record had not
+printed a result. The figures of M6 above are the flow's own reports, read before the loss; none
+is sign-off's. The runs after the loss rebuild every stage from committed files in a clean
+clone (run F1).

@@ -463,3 +463,80 @@ not reach that figure.
      - 2,899 after the eleventh iteration
      - -
      - ``s1_signoff_j3.rst``
+   * - M1
+     - c9639ee, J3's antennas database, a plain detailed route with 0.25% of the nets unrouted
+     - detailed routing, stopped by DRT-1231 in the first iteration (357 violations at 70%)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``m1_m5_post_route_repair.rst``
+   * - M2
+     - c9639ee, J3's antennas database, repair stage with a plain detailed route of the changed nets
+     - post-route repair, stopped by hand after the second iteration (32,097 violations)
+     - -0.698 before repair (flow extraction); +0.058 against a 0.17 ns margin on the repair's estimate
+     - -138.9 before repair
+     - -
+     - +0.316 (ss alone) before repair
+     - -
+     - -
+     - -
+     - ``m1_m5_post_route_repair.rst``
+   * - M4
+     - c9639ee, J3's antennas database, repair stage of e9416f8 without the nets beside the changes
+     - post-route repair, stalled at about 27,000 violations after nine iterations, stopped
+     - +0.141 against a 0.17 ns margin on the repair's estimate
+     - -
+     - -
+     - -
+     - -
+     - 27,156 after the ninth iteration
+     - -
+     - ``m1_m5_post_route_repair.rst``
+   * - M5
+     - c9639ee, J3's antennas database, repair stage of e9416f8
+     - post-route repair, rose to 195,758 violations at the fifth iteration, stopped
+     - as M4
+     - -
+     - -
+     - -
+     - -
+     - 195,758 after the fifth iteration
+     - -
+     - ``m1_m5_post_route_repair.rst``
+   * - E4
+     - c9639ee, S1's final database and sign-off parasitics, ECO round 1 of b2b34ff at 6 threads
+     - ECO round 1 at 12.0 ns, detailed routing stopped by hand after six iterations
+     - at 12.0 ns: -1.370 before, -0.923 on the round's estimate
+     - -663.3 before, -373.9 on the estimate
+     - 1,273 before, 1,071 on the estimate
+     - -
+     - -
+     - 73,618 after the sixth iteration
+     - 704 instances changed
+     - ``e4_eco_round_1.rst``
+   * - M6
+     - c9639ee, J3's antennas database, repair stage of b2b34ff (fresh global and detailed route of every net)
+     - post-route repair, 0 violations after 28 iterations
+     - -0.537 (flow extraction, after); -0.698 before
+     - -94.1 (after); -138.9 before
+     - -
+     - +0.226 (ss alone, after)
+     - 0
+     - 0
+     - -
+     - ``m1_m5_post_route_repair.rst``
+   * - S2
+     - c9639ee, M6's final database
+     - sign-off, cut off when the machine was shut down; no report survived
+     - setup failed (41 of 42 slack items, figure lost)
+     - -
+     - -
+     - -
+     - -
+     - not reached
+     - -
+     - ``m1_m5_post_route_repair.rst``

@@ -94,8 +94,9 @@ Closed since R7:
   with a fresh global route after each, and then adds jumpers. J3 ran it on R11's global route:
   detailed routing reached 0 violations in 23 iterations and 90 minutes, at R13's pace, and left
   520 antenna nets. Diodes are no longer used.
-- CI passed on a clean clone of commit 52d39a6 with an empty HOME in 28.9 minutes, while trial
-  J5 used 8 threads; later commits touch only the README and runs/.
+- CI passed on a clean clone of commit b45de0b with an empty HOME in 35.8 minutes (23:26 to
+  00:02), while trial M6 used 8 threads; later commits touch only the README, the records in
+  runs/ and signoff/pending.
 
 Open:
 
@@ -107,24 +108,22 @@ Open:
   At 12.0 ns on S1's slow-corner parasitics (`make eco-set`), 1,277 endpoints fail (-1.370 ns,
   TNS -663.9 ns), with 5,122 instances on their worst paths against the ECO's budget of 1,836
   (2% of 91,808).
-- The post-route repair has not routed its changes on the current RTL. It now makes one routing
-  pass: the fast corner's hold session goes first and leaves its nets unrouted, and the slow
-  corner's session repairs slew, capacitance, setup and hold, gives the gates still over the
-  antenna ratio larger ones, and routes every changed net and its neighbours with the rest
-  held, since a second held pass stopped with DRT-0218 (K1, T5). The nets that the repairs
-  create are estimated from their pins, where E3 had left them without wires. On J3's database
-  that one held-net pass stopped with DRT-0206 (20 nets whose driver pin was not reached, among them
-  drivers that the repair had resized) after replacing the incremental global route that had
-  stopped repair_timing with GRT-0703 (S1's record). Trial J5, with the incremental route
-  back and no placement estimate, did not stop with DRT-0206 but converged slowly: 2,899
-  violations after eleven iterations and 74 minutes, when it was stopped as the work landed. S1 therefore has no slew, capacitance or setup
-  repair after routing. The five worst of its 1,167 slew pins are inputs of the route stage's
-  new buf_12 antenna gates, and about a tenth of the pins that sign-off lists are such inputs.
-- Antenna rounds after detailed routing stop at their second pass with DRT-0218 (K1, T5).
-  Computing every pin's access before the pass left 2,853 violations that 64 iterations did
-  not clear (T7). The antennas stage therefore only reports, and the gates that stay over the
-  ratio after the repair's single pass stay open. Nets whose gate is already a buf_16 need a
-  repeater along the wire, which no stage adds yet.
+- Routing a change on a routed database converges only as a full route. The post-route repair
+  therefore routes the whole block again from a fresh global route once its repairs are made
+  (trial M6, below). Routing only the changed nets, with the router keeping the routed ones,
+  stalled at about 27,000 violations on J3's database (M4); with the nets beside the changed
+  cells routed again too it rose from 112,196 to 195,758 violations at the fifth iteration
+  (M5); with every other net held as fixed wiring it converged slowly (J5). The ECO rounds
+  still route only their changes and the nets beside them: on S1's database a first round at
+  12.0 ns (E4, 704 instances changed) had 73,618 violations after six iterations when it was
+  stopped, so no ECO round has been routed to the end. Every detailed route on J3's and S1's
+  databases first stops three times with DRT-1231 on RESET_B pins of three reset nets that no
+  change touched; the retry takes the named net's wires off and runs again (about 4 minutes
+  each).
+- Antenna gates are given once more in the post-route repair, from the check of the routed
+  database before the repair, and the block is then routed again, which lays new wires. A
+  second antenna round after that route would need another route, and is not made. Nets whose
+  gate is already a buf_16 need a repeater along the wire, which no stage adds yet.
 - core_clk skew is 0.713 ns at ss on S1's final database against the plan's 0.50 ns, so the
   clock check fails. On R13 (0.940 ns) the latest leaves were the port-0 read-capture registers
   of two index SRAMs, fed by a long trunk branch whose slew reached 0.947 ns at the far leaf on
@@ -135,14 +134,15 @@ Open:
 - The layer item is not met: met4 carries 5 to 10% of the wire.
 - The merge loop's serial compares are still mapped by synthesis as chains of about 13 cells; a
   trial that mapped the compare alone placed worse (S9).
-- Routing a change on a routed database holds every other net as fixed special wiring (run E2):
-  22 hold buffers on R7's database routed in 33 s, but a change of round 1's size (1,467
-  instances) did not route in that mode (81,499 violations after the first pass).
-- CI takes about 30 minutes against an aim of 20. Global placement alone took 27.8 of the 32.7
-  minutes of the run at 82ba56c, and the source checks already run beside the flow. A shorter
-  placement would no longer be the real flow's.
-- The ECO waits for a signed-off base; no round has been routed to the end (E1, E2). `make
-  signoff` also runs `make signoff-eco`.
+- CI takes about 30 minutes against an aim of 20 (35.8 minutes at b45de0b beside an 8-thread
+  run). Global placement takes most of it: at 52d39a6 it ran 24 minutes, with 13 routability
+  iterations that each route the block globally, 12 of which reverted to their snapshot. The
+  source checks already run beside the flow. A shorter placement would no longer be the real
+  flow's.
+- The ECO waits for a signed-off base; no round has been routed to the end (E1, E2, E4). On S1's
+  database at 12.0 ns a first round changed 704 instances (budget 1,836) and left setup at
+  -0.923 ns on its own estimate (E4), so sizing and pin swaps within the budget do not reach the
+  merge loop. `make signoff` also runs `make signoff-eco`.
 - Four mutants survive (26 of 30). Each is proved harmless by formal checks, the cursor ring
   step as an issue group equal to the original at WINDOW_ENTRIES 2, driven by a model of the
   table and the history. Details below.
