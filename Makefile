@@ -195,7 +195,7 @@ $(BUILD)/3_cts.odb: $(STAMPS)/cts
 # Global routing and its setup repair load both corners. Hold is then repaired in one session for
 # each corner, as sign-off times them, because with both loaded axi_clk's latency mixes the two.
 HOLD_CORNERS := ff_n40C_1v95 ss_100C_1v60
-GLOBAL_ROUTE_SCRIPTS := flow/global_route.tcl flow/hold.tcl flow/route_layers.tcl
+GLOBAL_ROUTE_SCRIPTS := flow/global_route.tcl flow/clock_skew.tcl flow/hold.tcl flow/route_layers.tcl
 
 $(STAMPS)/global_route: FORCE $(BUILD)/3_cts.odb
 	$(call stamp,$(BUILD)/3_cts.odb $(GLOBAL_ROUTE_SCRIPTS) $(LATE_INPUTS),$(PHYSICAL_SETTINGS) $(HOLD_CORNERS))
@@ -212,7 +212,7 @@ $(BUILD)/4_1_global_route.odb: $(STAMPS)/global_route
 	mv -f $@.tmp $@
 
 $(STAMPS)/route: FORCE $(BUILD)/4_1_global_route.odb $(SRAM_LEFS)
-	$(call stamp,$(BUILD)/4_1_global_route.odb flow/route.tcl flow/sram_antennas.tcl flow/antenna_buffers.tcl flow/route_layers.tcl $(SRAM_LEFS) $(LATE_INPUTS),$(PHYSICAL_SETTINGS))
+	$(call stamp,$(BUILD)/4_1_global_route.odb flow/route.tcl flow/clock_skew.tcl flow/sram_antennas.tcl flow/antenna_buffers.tcl flow/route_layers.tcl $(SRAM_LEFS) $(LATE_INPUTS),$(PHYSICAL_SETTINGS))
 
 $(BUILD)/4_route.odb: $(STAMPS)/route
 	@mkdir -p $(LOGS) $(REPORTS)

@@ -87,7 +87,7 @@ proc repair_clock_skew {clock corner skew_window} {
       error "clock skew: no clock input on [get_full_name $driver], the driver of leaf $net"
     }
     set location [[sta::sta_to_db_inst $driver] getLocation]
-    set buffer clock_skew_[incr ::clock_skew_count]
+    set buffer [clock_skew_name $block]
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [get_full_name [get_nets -of_objects $input]] \
       -load_pins [list $input] -buffer_name $buffer -net_name $buffer \
       -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
@@ -116,4 +116,60 @@ proc repair_clock_skew {clock corner skew_window} {
   puts [format "clock skew: %s after %d bypasses and %d delays, %.3f to %.3f ns at %s, skew %.3f ns" $clock \
     $bypassed $delayed $earliest $latest $corner [expr {$latest - $earliest}]]
   return [list $bypassed $delayed]
+}
+
+# A new name for a delay buffer. The count starts above the highest one that the database
+# already holds, since the global-route stage and the post-route repair both add them.
+proc clock_skew_name {block} {
+  if {![info exists ::clock_skew_count]} {
+    set ::clock_skew_count 0
+    foreach inst [$block getInsts] {
+      if {[regexp {^clock_skew_(\d+)$} [$inst getName] -> number]} {
+        set ::clock_skew_count [expr {max($::clock_skew_count, $number)}]
+      }
+    }
+  }
+  while {[$block findInst clock_skew_[incr ::clock_skew_count]] ne "NULL"} {}
+  return clock_skew_$::clock_skew_count
+}
+
+# The skew step on a block with global routes and no wires: each clock in turn, on the global
+# route's estimate. The cells that a step adds or moves, and one cell on each net whose pins it
+# changed, are stepped one site aside and back with the incremental route running, so that
+# their nets are routed again (as flow/route_changes.tcl does on a routed block), and the next
+# clock reads a fresh estimate. Returns the bypasses and delays of each clock.
+proc balance_routed_clocks {clocks corner skew_window congestion_report} {
+  set block [ord::get_db_block]
+  set step [[[lindex [$block getRows] 0] getSite] getWidth]
+  set counts {}
+  foreach clock $clocks {
+    estimate_parasitics -global_routing
+    set before [layout_snapshot]
+    lappend counts $clock [repair_clock_skew $clock $corner $skew_window]
+    lassign [layout_changes $before] changed nets
+    set stepped [dict create]
+    foreach name $changed {
+      dict set stepped $name 1
+    }
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        dict set stepped [[$iterm getInst] getName] 1
+        break
+      }
+    }
+    global_route -start_incremental
+    foreach name [dict keys $stepped] {
+      set inst [$block findInst $name]
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $step}] $y
+      $inst setLocation $x $y
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion_report
+    puts "clock skew: $clock, [llength $changed] instances changed, [dict size $stepped] stepped"
+  }
+  estimate_parasitics -global_routing
+  return $counts
 }

@@ -32,6 +32,22 @@ estimate_parasitics -global_routing
 report_stage global_route
 report_wire_length -summary -global_route
 
+# CLOCK SKEW ON GLOBAL-ROUTE PARASITICS
+# The tree is balanced on the placement's estimate. On J3's route, extracted by the flow,
+# core_clk's skew was 0.713 ns at ss against the plan's 0.50 ns; the post-route repair's skew step
+# took it to 0.534 ns and left axi_clk at 0.530 ns (trial M6), since it judged core_clk alone,
+# on wires that the route after it replaced. The step therefore runs here first, for both
+# clocks, on the global route's estimate and ahead of the hold sessions, which then see its
+# delays. Its window of 0.42 ns leaves room for the 0.06 ns by which M6's extracted skew
+# exceeded the step's own estimate.
+source flow/clock_skew.tcl
+set report [open $report_dir/global_route_skew.txt w]
+foreach {clock counts} [balance_routed_clocks {core_clk axi_clk} $slow_corner 0.42 $report_dir/congestion_skew.rpt] {
+  puts $report "$clock leaves: [lindex $counts 0] balancing buffers bypassed, [lindex $counts 1] delayed"
+}
+close $report
+report_stage global_route_skew
+
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 # The routed estimate cost 0.8 ns of setup against the placement estimate (run R7), so slew,
 # capacitance and setup are repaired on it, and the cells that moved are routed again. The

@@ -31,6 +31,23 @@ foreach round {1 2} {
   global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_antennas_$round.rpt \
     -verbose -resistance_aware
 }
+
+# SLEW AFTER THE ANTENNA GATES
+# A larger antenna gate loads a long wire whose driver was sized for the smaller one: the five
+# worst of the 1,167 pins over their slew limit at sign-off of J3's route (S1) were inputs of
+# such buf_12 gates. Slew and capacitance are therefore repaired on the last global route's
+# estimate, with the margins of the global-route stage, and the changed cells are routed
+# globally again. Setup is not repaired here, since repair_timing may take out the hold cells
+# that the global-route stage's hold sessions put in.
+estimate_parasitics -global_routing
+report_stage route_antenna_gates
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_route_repair.rpt
+estimate_parasitics -global_routing
+report_stage route_repair
+
 repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -iterations 3 -ratio_margin 10
 
 # DECAP
