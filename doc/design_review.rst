@@ -1,8 +1,8 @@
 DRR design review
 =================
 
-The plan was reviewed twice by reading before the RTL, and again for the merge loop's
-restructure after the first full run. Each row gives the failing case that
+The plan was reviewed twice by reading before the RTL, and again for each change of the merge
+loop after the first full run. Each row gives the failing case that
 the review worked through, its severity, the change that the specification or the plan took,
 and the testbench run or flow step that covers it. Runs are named by their plusargs
 (``+test=NAME``). Where a run has not yet passed, the Status section of the README lists it.
@@ -168,3 +168,40 @@ served for M2.
      - minor
      - The plan names the tail pointer, and the flags are cleared while a place is empty, never on append. No window is taken in the cycle of a table clear.
      - ``merge`` (fill, drain and refill), ``resets``
+
+Fourth review
+-------------
+
+Setup at the last routed database still missed 12.5 ns in the merge loop's second cycle, which
+ends at the table's end registers through a buffer tree to 44 data enables. The change that
+writes a merging entry's end one cycle after its hit, with an extend flag per entry and one
+shared end register, was reviewed by reading, with only the requirements and the changed plan,
+before its RTL was written (cases W1 to W3). Nine further cases held: back-to-back merges into
+one entry, a window that hits only the new end, a merge before retirement or a close, a full
+table whose head retires, a clear after a merge, a stall after a merge, reset, scan shift and
+the issue groups' view of the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The table is full, its head entry (buffer 4, slots 10 to 20) is the oldest hit of a waiting window (21 to 30), and no window is taken. An extend flag set without the take shows end 30 to the issue groups, buffer 4 issues 21 to 30 from the head entry, and the window, taken later, is appended and issues them again.
+     - serious
+     - The flag is set only for a taken window: take, oldest hit and an end earlier than e.
+     - equivalence of the merger with the end written at the hit (``make equivalence-merge_end_flag``), ``merge``
+   * - W2
+     - Each flag drives 44 output selects, 44 end enables and 2 compare selects, and each shared bit drives 8 selects, 8 end inputs and 2 compares. The issue groups' path from the table's end gains the buffering and the select, and the plan gave it no budget.
+     - minor
+     - Each flag is kept twice, one copy for the compare selects only. The plan budgets the output select at about 1.45 ns ahead of the issue groups.
+     - placement of the next full run
+   * - W3
+     - The clock-tree section still gave the old loop budget (7.7 ns, about 4 ns left, 1.5 ns of margin).
+     - minor
+     - The section gives 8.2 ns, 3.4 ns left and 1.2 ns of margin at 0.5 ns of skew.
+     - none needed

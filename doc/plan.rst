@@ -212,11 +212,11 @@ database when a clock's skew exceeds its target.
    * - axi_clk mean arrival against core_clk's at ss
      - within 0.1 ns
 
-The skew target comes from the merge loop and the scan hops. The loop's data budget of 7.7 ns
-leaves about 4 ns at 12.0 ns for the tree and the routed wire, and the routed wire took 1.7 ns in
-run R7. The loop launches from the ingress window registers and captures in all eight table
-entries, which sit on other branches, so the whole skew counts against it, and 0.5 ns keeps
-about 1.5 ns of margin. The scan hops, a flop's output straight into its neighbour's scan input,
+The skew target comes from the merge loop and the scan hops. The loop's data budget of 8.2 ns
+(Merge loop, below) leaves 3.4 ns at 12.0 ns for the tree and the routed wire, and the routed
+wire took 1.7 ns in run R7. The loop launches from the ingress window registers and captures in
+the table's flags, which sit on other branches, so the whole skew counts against it, and 0.5 ns
+keeps about 1.2 ns of margin. The scan hops, a flop's output straight into its neighbour's scan input,
 missed hold by up to 0.70 ns at ss in R7 with 1.65 ns of skew, and 0.5 ns of skew takes more than
 that off the worst hop. A skew within 0.5 ns also keeps every port register within the sign-off
 window of 0.5 ns about the mean. The 5% derates cost about a tenth of the insertion delay that
@@ -297,8 +297,16 @@ missed 12.5 ns by 1.74 ns. The loop is therefore built as follows.
   take, so a stalled window or a full table loads nothing. The closed and leave flags are
   cleared at retirement and at enable, never on append.
 - No window is taken in the cycle of a table clear.
-- The end registers keep the data-enable scan flop. A plain scan flop behind a separate
-  multiplexer costs about the same as the enable's setup at ss.
+- A merging entry's new end is written one cycle after its hit. Each entry has an extend flag,
+  set at the edge after a cycle in which a window is taken, the entry is the oldest hit and its
+  end is earlier than e. One shared register takes the end e of the window in every cycle.
+  While an entry's extend flag is set, its end is the shared register, and otherwise its own
+  end registers. Both compares that read the end are made against the shared register too,
+  once for the whole table, and the flag selects the result for each entry. The table's end
+  outputs take the same selection. The end registers load the shared register in the cycle
+  after the hit, or e at the tail place, so their enable comes from registers. Each flag is
+  kept twice, one copy for the two compare selects and one for the 44 output selects and the
+  44 end enables, so that the loop's copy carries no fan-out tree.
 
 The budget at ss with ideal clocks and no wire, from a model of this loop mapped to the ss
 library and sized, against 12.0 ns less 0.375 ns of uncertainty:
@@ -312,18 +320,23 @@ library and sized, against 12.0 ns less 0.375 ns of uncertainty:
      - 0.93
    * - 44-bit compare and top-bit select
      - 4.3
+   * - select by the extend flag
+     - 0.2
    * - hit and older-hit mask
      - 1.9
-   * - enable buffering to 44 flops
-     - 1.25
-   * - data-enable scan flop setup
-     - 0.86
+   * - extend flag setup (scan flop with reset)
+     - 0.5
    * - 5% OCV on the above
-     - 0.45
+     - 0.39
    * - total
-     - 9.7
+     - 8.2
 
-This leaves about 1.9 ns for the tree's skew and the wire, against 1.7 ns measured in R7. The
+This leaves about 3.4 ns for the tree's skew and the wire, against 1.7 ns measured in R7. With
+the end registers on the loop, the enable buffering to 44 flops (1.25 ns) and the data-enable
+flop's setup (0.86 ns) took 2.1 ns of it, and the routed database missed 12.5 ns. The table's
+end outputs now pass a select on the output copy of the flag, about 1.25 ns of buffering to 88
+loads and 0.2 ns of select after the edge, ahead of the issue groups' entry select and slot
+distances. The
 loop therefore needs core_clk skew near its 0.5 ns target. The timing-driven placer already puts
 the table in the channel below the gap between the north row's index SRAMs, and the window
 registers beside the decode logic north of that gap. Seeding both as one datapath south of the
