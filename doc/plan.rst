@@ -306,7 +306,9 @@ missed 12.5 ns by 1.74 ns. The loop is therefore built as follows.
   outputs take the same selection. The end registers load the shared register in the cycle
   after the hit, or e at the tail place, so their enable comes from registers. Each flag is
   kept twice, one copy for the two compare selects and one for the 44 output selects and the
-  44 end enables, so that the loop's copy carries no fan-out tree.
+  44 end enables, so that the loop's copy carries no fan-out tree. The flags have no reset. A
+  reset in the cycle after a merge would otherwise drop the merged end that the end registers
+  still have to load, and the table's end outputs would differ from the earlier design's.
 
 The budget at ss with ideal clocks and no wire, from a model of this loop mapped to the ss
 library and sized, against 12.0 ns less 0.375 ns of uncertainty:
@@ -324,7 +326,7 @@ library and sized, against 12.0 ns less 0.375 ns of uncertainty:
      - 0.2
    * - hit and older-hit mask
      - 1.9
-   * - extend flag setup (scan flop with reset)
+   * - extend flag setup (scan flop)
      - 0.5
    * - 5% OCV on the above
      - 0.39

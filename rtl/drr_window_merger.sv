@@ -127,6 +127,20 @@ module drr_window_merger
     end
   end
 
+  // SHARED END
+  // A merging entry's end is written one cycle after its hit, and until then the entry reads it
+  // here. The compares against it are made once for the whole table.
+  logic [SLOT_BITS-1:0] shared_end;
+  logic                 shared_reaches;   // not earlier than s - 1
+  logic                 shared_later;     // window ends after it
+
+  always_ff @(posedge clk) begin
+    shared_end <= window_end;
+  end
+
+  assign shared_reaches = !slot_earlier(shared_end, window_before, top, below_top);
+  assign shared_later = slot_earlier(shared_end, window_end, top, below_top);
+
   // ENTRIES
   for (genvar entry = 0; entry < WINDOW_ENTRIES; entry++) begin : g_entry
     logic                 valid;
@@ -135,9 +149,15 @@ module drr_window_merger
     logic [SLOT_BITS-1:0] start_slot;
     logic [SLOT_BITS-1:0] end_slot;
     logic [15:0]          mask;
+    logic                 extend;            // end is in shared_end
+    logic                 extend_compare;    // copy for the compare selects
+    logic                 own_reaches;
+    logic                 own_later;
 
-    assign entry_hit[entry] = valid && !closed && mask == window_mask && !slot_earlier(window_start, start_slot, top, below_top) && !slot_earlier(end_slot, window_before, top, below_top);
-    assign entry_later[entry] = slot_earlier(end_slot, window_end, top, below_top);
+    assign own_reaches = !slot_earlier(end_slot, window_before, top, below_top);
+    assign own_later = slot_earlier(end_slot, window_end, top, below_top);
+    assign entry_hit[entry] = valid && !closed && mask == window_mask && !slot_earlier(window_start, start_slot, top, below_top) && (extend_compare ? shared_reaches : own_reaches);
+    assign entry_later[entry] = extend_compare ? shared_later : own_later;
     assign oldest_hit[entry] = entry_hit[entry] && !(|(entry_hit & older[entry]));
     assign entry_finished[entry] = &(done | ~mask);
     assign load_entry[entry] = window_take && table_tail[ENTRY_BITS-1:0] == ENTRY_BITS'(entry);
@@ -170,6 +190,16 @@ module drr_window_merger
       end
     end
 
+    // Each flag is kept twice, so that the compare selects in the loop carry no fanout tree.
+    // Both copies are marked keep, because synthesis merges a kept register with an unmarked
+    // twin. The flags have no reset, because a reset in the cycle after a merge must still
+    // write the merged end, and the end registers keep their contents through a reset.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      extend <= extend_entry[entry];
+      extend_compare <= extend_entry[entry];
+    end
+
     // The tail place is empty whenever a window is taken, so it loads every window, merged or
     // not, and only its valid flag waits for the hits. The enables are plain, not clock gates,
     // because a gate is clocked one branch ahead of the registers that launch its enable.
@@ -181,15 +211,17 @@ module drr_window_merger
     end
 
     always_ff @(posedge clk) begin
-      if (load_entry[entry] || extend_entry[entry]) begin
+      if (load_entry[entry]) begin
         end_slot <= window_end;
+      end else if (extend) begin
+        end_slot <= shared_end;
       end
     end
 
     assign table_valid[entry] = valid;
     assign table_closed[entry] = closed;
     assign table_start[entry*SLOT_BITS +: SLOT_BITS] = start_slot;
-    assign table_end[entry*SLOT_BITS +: SLOT_BITS] = end_slot;
+    assign table_end[entry*SLOT_BITS +: SLOT_BITS] = extend ? shared_end : end_slot;
     assign table_mask[entry*16 +: 16] = mask;
   end
 

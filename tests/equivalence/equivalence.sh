@@ -9,7 +9,7 @@ fail() {
 trap 'fail "line $LINENO stopped on: $BASH_COMMAND"' ERR
 
 check=${1:-}
-[ -n "$check" ] || fail "no check named (checks: axi_read_valid, cursor_ring_mark, fifo_read_reset, fifo_read_reset_walk, queue_memory, queue_memory_bound, slot_search_range)"
+[ -n "$check" ] || fail "no check named (checks: axi_read_valid, cursor_ring_mark, fifo_read_reset, fifo_read_reset_walk, merge_end_flag, queue_memory, queue_memory_bound, slot_search_range)"
 shift
 work=
 case_patch=
@@ -34,6 +34,7 @@ shared_exposed=
 shared_inputs=
 more_tops=
 exposed=
+original_exposed=
 prover=pdr
 step_frames=
 seconds=600
@@ -81,6 +82,18 @@ case $check in
     module=drr_slot_search
     sources="rtl/drr_pkg.sv rtl/drr_issue_group.sv rtl/drr_slot_search.sv rtl/drr_ring_range.sv"
     mutant=tests/cases/mutant_cursor_ring_step.patch ;;
+  # merge_end_flag runs the merger beside the one that writes a merging entry's end at the hit,
+  # so the variant is the earlier design rather than a mutant. pdr stays undecided past 600 s,
+  # so the harness asserts the hidden state equal, which makes the check inductive, and the
+  # base case is deep enough for a flag that outlives its cycle to show at table_end.
+  merge_end_flag)
+    module=drr_window_merger
+    sources="rtl/drr_pkg.sv rtl/drr_window_merger.sv"
+    mutant=tests/cases/merger_end_written_at_hit.patch
+    parameters="-G WINDOW_ENTRIES=3"
+    prover="orpos; bmc3 -F 4; ind -F 4"
+    shared_exposed="w:g_entry*.done w:page_shift w:top w:below_top"
+    original_exposed="w:g_entry*.extend w:g_entry*.extend_compare" ;;
   fifo_read_reset | fifo_read_reset_walk)
     module=drr_async_fifo
     sources="rtl/drr_async_fifo.sv rtl/drr_sync.sv rtl/drr_reset_sync.sv rtl/drr_clock_gate.sv"
@@ -152,6 +165,7 @@ tops=$(for top in $module ${module}_variant $more_tops; do printf -- '--top %s '
   echo "read_slang --ignore-assertions $parameters $tops$(for file in $files $variant_sources; do printf '%s ' $(basename $file); done)"
   [ -z "$memories" ] || echo "memory_map $module ${module}_variant"
   [ -z "$exposed" ] || echo "expose $(for wire in $exposed; do printf '%s_variant/%s ' $module $wire; done)"
+  [ -z "$original_exposed" ] || echo "expose $(for wire in $original_exposed; do printf '%s/%s ' $module $wire; done)"
   [ -z "$cut" ] || echo "expose -input $(for wire in $cut; do printf '%s_variant/%s ' $module $wire; done)"
   [ -z "$shared_exposed" ] || echo "expose $(for wire in $shared_exposed; do printf '%s/%s %s_variant/%s ' $module $wire $module $wire; done)"
   [ -z "$shared_inputs" ] || echo "expose -input $(for wire in $shared_inputs; do printf '%s/%s %s_variant/%s ' $module $wire $module $wire; done)"

@@ -261,6 +261,7 @@ the sky130hd platform files of OpenROAD-flow-scripts in `$FLOW_HOME`, and the si
 | `make picture-merger` | the merge loop's and the page index's registers over the macros, from the placed database |
 | `make equivalence` | the formal checks of surviving mutants under `tests/equivalence` |
 | `make equivalence-cursor_ring_mark-bad` | the cursor ring check on its two bad inputs, each of which must give a counterexample |
+| `make equivalence-merge_end_flag`, `make equivalence-merge_end_flag-bad` | the merger against the earlier one that writes a merging entry's end at the hit, equal at every port in every cycle at WINDOW_ENTRIES 3; and the same check on a merger whose extend flags stay set, which must give a counterexample |
 | `make drc-map` | detailed-routing markers binned over the die into a PNG, from a database and a router report |
 | `make pins`, `make pins-check` | writes the pin order file from the top's port list; checks that the committed one matches (run by `make test`) |
 | `make random-start` | the resets run from all ones and from random register and SRAM values, for a few seeds |
