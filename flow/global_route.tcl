@@ -25,6 +25,11 @@ puts "global_route: [llength $hold_cells] hold cells removed"
 # took the estimate from -1.404 to -1.343 ns against the same settings without it (run G8).
 source flow/route_layers.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# The skew step's insert_buffer legalizes each delay through the detailed placer, which stopped
+# with a floating-point exception (in pointOffMacro) while the placer had not yet run in the
+# session. The placement is legal here, so this only builds the placer's grid.
+detailed_placement
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose -resistance_aware
 
