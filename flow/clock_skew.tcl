@@ -57,7 +57,7 @@ proc repair_clock_skew {clock corner skew_window} {
     lassign $range early late pins
     set driver NULL
     if {$early > $bulk + 0.1 * $skew_window} {
-      foreach iterm [[$block findNet $net] getITerms] {
+      foreach iterm [[sta::sta_to_db_net [get_nets $net]] getITerms] {
         if {[$iterm isOutputSignal]} {
           set driver [$iterm getInst]
         }
@@ -98,7 +98,7 @@ proc repair_clock_skew {clock corner skew_window} {
   # Late leaves
   foreach {net driver} $bypasses {
     lassign [dict get $leaves $net] early late pins
-    set dbnet [$block findNet $net]
+    set dbnet [sta::sta_to_db_net [get_nets $net]]
     set upper [[$driver findITerm A] getNet]
     foreach iterm [$dbnet getITerms] {
       if {[$iterm getInst] eq $driver} continue
