@@ -23,7 +23,11 @@ ENTRY_MODULES := drr_top drr_window_merger drr_page_index
 NUM_THREADS ?= 8
 WINDOW_ENTRIES ?= 8
 PERIOD ?= 12.5
-SYNTH_PERIOD_NS ?= 12.0
+# ABC maps for delay against this target without wires, and recovers area on every path that
+# meets it. Placement adds 2 to 3 ns of wire and buffering to the merge loop, so a 12.0 ns target
+# left the loop's compares as chains. At 9.0 ns the cell count was unchanged and setup at
+# placement went from -0.214 to -0.061 ns (runs P10 and P11).
+SYNTH_PERIOD_NS ?= 9.0
 FLOW_SDC ?= flow/constraints/drr_func.sdc
 MODES := func shift
 export NUM_THREADS PERIOD

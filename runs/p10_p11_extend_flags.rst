@@ -1,0 +1,62 @@
+P10 and P11: the merger's extend flags, placed
+==============================================
+
+P10 ran ``make synth place cts global-route`` at 8 threads in a clean clone of commit 9319d8f,
+the first RTL with the merger's extend flags (665dc03): a merging entry's end is written one
+cycle after its hit from a shared end register, and two copies of a per-entry flag select the
+shared register's compares and the table's end outputs. The function at the merger's ports is
+unchanged (``make equivalence-merge_end_flag``, proved at WINDOW_ENTRIES 3; its bad case gives a
+counterexample in frame 3), and sign-off's design, bench, coverage and mutants checks pass on it
+(26 of 30 mutants caught, 20 of 20 control mutants, 100% of lines and 99.4% of branches). F1
+placed the earlier RTL (c9639ee) with the same flow and thread count.
+
+Placement
+---------
+
+Setup at ss_100C_1v60 with ideal clocks on the placement estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - F1 (c9639ee)
+     - P10 (665dc03)
+   * - WNS, TNS at 12.5 ns
+     - -0.039 ns, -0.449 ns
+     - -0.214 ns, -1.176 ns
+   * - endpoints failing at 12.5 ns
+     - 15
+     - 10
+   * - WNS, TNS at 12.0 ns
+     - -0.539 ns, -172.1 ns
+     - -0.714 ns, -60.1 ns
+   * - endpoints failing at 12.0 ns
+     - 559
+     - 191
+   * - cells in synthesis, utilization
+     - 68,034, 51.9%
+     - 69,947, 52.0%
+
+The loop now ends at the extend flags, which met 12.5 ns by 0.074 ns. Its worst path runs from
+``u_merger.shared_end[0]`` through the shared compare against the window's end to
+``g_entry[2].extend_compare``:
+
+.. code-block:: text
+
+   0.972  u_merger.shared_end[0]$_DFF_P_/Q (sdfxtp_1)
+   9.501  _109061_/X (xor2_4)          top bit of the shared compare
+   9.884  place28647/X (buf_12)        fan-out to the eight entries
+  11.734  g_entry[2].extend_compare$_DFF_P_/D
+   0.074  slack (MET)
+
+The compare alone takes 8 ns, in 15 cells that synthesis mapped as a chain (a311oi, o22ai,
+a222oi, o221ai and o21ai cells in series) rather than as the tree of (less, equal) pairs that the
+RTL writes, because at synthesis, without wires or fan-out buffers, the path met its 12.0 ns
+target with 2.3 ns to spare, and the mapper then recovers area. The flags took the enable tree
+(1.25 ns) and the data-enable setup (0.86 ns) out of the loop, but the compare's chain still
+leaves it at 12.5 ns.
+
+The worst path of P10 is no longer in the merger: ``u_pacer.g_link[0].u_bucket.level[7]`` to
+``u_pacer.grant[15]`` (-0.214 ns), through a mux4 and four or4 cells in series. It also met its
+target at synthesis, where it was the worst path of the netlist (-0.200 ns at 12.5 ns, ideal
+clocks and no wires).
