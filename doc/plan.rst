@@ -31,7 +31,7 @@ Units
      - ``drr_window_merger``
      - open-window table of WINDOW_ENTRIES places in arrival order, one-cycle compare and merge, newest end
      - 11,000 (12 entries)
-     - 6,300 (8 places)
+     - 7,766 (8 places)
    * - page index
      - ``drr_page_index``
      - four 512x32 SRAMs (one per group of four buffers), issue position per buffer, 16 x 128 fetched-slot map, one pick per group and cycle, configuration port
@@ -60,10 +60,11 @@ Units
 
 Measured counts come from synthesizing each unit alone (``make synth-units``, run S3 and later,
 WINDOW_ENTRIES 8). The ingress and merger counts are those of the merge loop described below,
-which moved the s - 1 arithmetic from the table into decode. The flat netlist has 68,034 cells
-(run R8, after the merge loop's restructure and the lap bits; 67,198 for the RTL of run R7). The
-plan's total of about 37,000 is corrected to that figure, and the locked ceiling of 74,000 cells
-holds it. The page index holds 2,048 map flops with their set and clear logic,
+which moved the s - 1 arithmetic from the table into decode, and wrote a merging entry's end one
+cycle after its hit (the merger had 6,300 cells before that change). The flat netlist has 69,947
+cells (run P10, commit 665dc03; 68,034 in run R8 before the extend flags, and 67,198 for the RTL
+of run R7). The plan's total of about 37,000 is corrected to that figure, and the locked ceiling
+of 74,000 cells holds it. The page index holds 2,048 map flops with their set and clear logic,
 a search per group and the distance arithmetic against the newest end, and the pacer keeps three
 precomputed terms in each of its 20 buckets to fit 12.0 ns, so both are far above their
 estimates. WINDOW_ENTRIES is 8, the allowed setting nearest the estimate (67,231 cells at 8,

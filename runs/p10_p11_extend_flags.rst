@@ -60,3 +60,44 @@ The worst path of P10 is no longer in the merger: ``u_pacer.g_link[0].u_bucket.l
 ``u_pacer.grant[15]`` (-0.214 ns), through a mux4 and four or4 cells in series. It also met its
 target at synthesis, where it was the worst path of the netlist (-0.200 ns at 12.5 ns, ideal
 clocks and no wires).
+
+P11: synthesis against 9.0 ns
+-----------------------------
+
+P11 ran ``make synth place`` at 8 threads on the same commit with ``SYNTH_PERIOD_NS=9.0``, the
+delay target that ABC maps against, so that paths which meet 12.0 ns only without wires are
+mapped for delay too. The cell count stayed at 69,947 and the cell area rose by 341 um2
+(669,758.6 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at placement, ss, ideal clocks
+     - P10 (12.0 ns target)
+     - P11 (9.0 ns target)
+   * - WNS, TNS at 12.5 ns
+     - -0.214 ns, -1.176 ns
+     - -0.061 ns, -0.430 ns
+   * - endpoints failing at 12.5 ns
+     - 10
+     - 13
+   * - WNS, TNS at 12.0 ns
+     - -0.714 ns, -60.1 ns
+     - -0.561 ns, -49.9 ns
+   * - endpoints failing at 12.0 ns
+     - 191
+     - 184
+   * - merge loop (worst path into an extend flag)
+     - +0.074 ns
+     - +0.124 ns
+
+The worst endpoints of P11 are the window registers of the ingress (the loop's first cycle,
+decode and slot conversion, -0.06 ns) and the pacer's grants (-0.05 ns). The loop's second
+cycle, now from ``u_ingress.window_before[0]`` through the start and end compares, the hit and the
+oldest-hit pick to ``g_entry[0].extend_compare``, met 12.5 ns by 0.124 ns, but its compare is
+still about 7 ns of cells in series, and the loop misses 12.0 ns by about 0.38 ns at placement.
+The plan's target for the loop, 12.0 ns at placement with ideal clocks, is therefore not met.
+The Makefile's target is now 9.0 ns (commit e493b3e).
+
+Not run: the tree and routing of P11; equivalence of P11's netlist to the RTL (sign-off's equiv
+check runs on a full sign-off); a mapping of the compares that keeps the RTL's tree.

@@ -15,24 +15,27 @@ timing ECO on the routed database.
 
 Figures name their run (records in `runs/`) and the commit of the RTL they come from. Timing is
 sign-off's, on extracted parasitics with 5% derates, where the run reached sign-off; otherwise
-the stage is named. S1 is the first sign-off of the current RTL (c9639ee, SIGNOFF FAIL): it
-reads J3's routed database without post-route repair, because the repair stage has not yet
-routed its changes. R7 was the last sign-off of the frozen RTL (b5c0ece).
+the stage is named. S1 is the last sign-off (RTL c9639ee, SIGNOFF FAIL): it reads J3's routed
+database without post-route repair. M6 repaired that database on extracted wires and routed it
+again (flow figures only; its sign-off S2 was cut off with its machine). The current RTL
+(665dc03) writes a merging entry's end one cycle after its hit; it has been placed (P10, P11)
+and routed globally (P10), not yet routed. R7 was the last sign-off of the frozen RTL
+(b5c0ece).
 
 | target | specification | base revision, 12.5 ns | ECO revision, 12.0 ns |
 |---|---|---|---|
-| setup at ss | met | sign-off: -0.870 ns, 581 endpoints, TNS -218.5 ns, merge loop second cycle worst (S1: RTL c9639ee, route J3 at b385d20, no post-route repair). Before: -1.743 ns, 1,772 endpoints (R7, b5c0ece) | not started. S1 at 12.0 ns (`make eco-set`): -1.370 ns, 1,277 endpoints, 5,122 instances on their paths against a budget of 1,836 |
+| setup at ss | met | sign-off: -0.870 ns, 581 endpoints, TNS -218.5 ns, merge loop second cycle worst (S1: RTL c9639ee, route J3 at b385d20, no post-route repair). Flow's extraction after the post-route repair: -0.537 ns, 341 endpoints (M6, c9639ee). At placement with ideal clocks, RTL 665dc03: -0.061 ns, 13 endpoints, the loop +0.124 ns (P11, e493b3e); c9639ee: -0.039 ns (F1). Before: -1.743 ns, 1,772 endpoints (R7, b5c0ece) | not started. S1 at 12.0 ns (`make eco-set`): -1.370 ns, 1,277 endpoints, 5,122 instances on their paths against a budget of 1,836 |
 | hold, every corner | 0.05 ns uncertainty | sign-off: +0.032 ns, met in every mode and corner (S1). R7: -0.704 ns at ss, 22 to 28 endpoints | not started |
-| core_clk skew | at most 0.50 ns at ss (plan) | clock check on S1's final database: 0.713 ns at ss (insertion delay 3.874 to 4.587 ns), fails. R13: 0.940 ns; R7: 1.65 ns. After the tree: 0.258 ns (C5 on R8's placement) | frozen with the base |
+| core_clk skew | at most 0.50 ns at ss (plan) | clock check on S1's final database: 0.713 ns at ss (insertion delay 3.874 to 4.587 ns), fails. M6's final database: 0.534 ns, and axi_clk 0.530 ns, on the flow's extraction; the clock check fails. R13: 0.940 ns; R7: 1.65 ns. On the global route's estimate after the skew step and repairs: 0.505 ns (F1, global-route stage of 9319d8f on c9639ee) | frozen with the base |
 | clock tree, sign-off | clock-pin slew 150 ps at tt, port registers within 0.5 ns | 31 pins over 150 ps, worst 264.2 ps; port registers within the window (S1). R7: 135 pins, one port register 0.516 ns from the mean | frozen with the base |
-| link rate, sustained | 1000 words per 1000 cycles | 1000 (sign-off bench `workload`, main at 9fc5025) | same RTL |
-| fragment latency | at most 6 cycles | 5 (sign-off bench `latency`, 9fc5025) | same RTL |
-| request latency | at most 11 cycles | 11 (sign-off bench `latency`, 9fc5025) | same RTL |
+| link rate, sustained | 1000 words per 1000 cycles | 1000 (sign-off bench `workload`, CI on 9319d8f, RTL 665dc03) | same RTL |
+| fragment latency | at most 6 cycles | 5 (sign-off bench `latency`, CI on 9319d8f) | same RTL |
+| request latency | at most 11 cycles | 11 (sign-off bench `latency`, CI on 9319d8f) | same RTL |
 | open-window table | 8 to 16 entries | 8 windows in 8 places (merge run capacity case, cdd2796) | same RTL |
 | die outline | frozen at RTL freeze, at most 5,679,000 um2 | 2911.80 x 1950.24 um (5,678,709 um2), 45.95% starting utilization (R8) | same outline |
-| size | 74,000 cells (locked ceiling) | 68,026 cells in synthesis at WINDOW_ENTRIES 8 (S1, c9639ee) | not started |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (sign-off mutants check, 9fc5025) | same RTL |
-| line and branch coverage | 90% | 100% of lines, 99.4% of branches (9fc5025) | same RTL |
+| size | 74,000 cells (locked ceiling) | 69,947 cells in synthesis at WINDOW_ENTRIES 8 (P10 and P11, RTL 665dc03); 68,034 for c9639ee (F1) | not started |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (sign-off mutants check, CI on 9319d8f) | same RTL |
+| line and branch coverage | 90% | 100% of lines, 99.4% of branches (CI on 9319d8f) | same RTL |
 | routing | no overflow, no violation | S1 (route J3, b385d20): 0 violations after 23 iterations, DRC and LVS pass at sign-off. Global route 0 overflow (R10, R11, J2) | not started |
 | antennas | no violation | 520 nets (S1, larger gates and jumpers in the route stage). R13 without them: 1,453; R7: 540 | not started |
 | slew and capacitance | Liberty's and 0.75 ns | 1,167 pins over in slew at ss, 110 at tt, 32 at ff; 6 over capacitance, worst 98.35 fF on an index SRAM's dout0 (S1, no post-route repair). R7: 7,182 and 12 | not started |
@@ -48,6 +51,13 @@ slack, clocks and record, and left antenna and electrical open, each listed in `
 with its figure. Hold, port skew, DRC, LVS, routing, IR drop, equivalence and the benches pass.
 Of the project's own checks on S1's final database, the scan shift and four-state checks pass
 and the clock check fails (core_clk skew 0.713 ns).
+
+The machine that held trial M6's databases and its sign-off S2 was replaced before S2 ended, so
+no sign-off of M6 exists. Run F1 rebuilt the stages from a clean clone: synthesis, placement,
+the tree and the global route before repair gave R11's figures exactly, so the flow repeats
+from committed files at 8 threads. A full run takes longer than a working session here:
+placement 67 minutes, the tree 18, the global-route stage 65, and the route stage and the
+post-route repair about two hours each.
 
 Closed since R7:
 
@@ -94,17 +104,32 @@ Closed since R7:
   with a fresh global route after each, and then adds jumpers. J3 ran it on R11's global route:
   detailed routing reached 0 violations in 23 iterations and 90 minutes, at R13's pace, and left
   520 antenna nets. Diodes are no longer used.
-- CI passed on a clean clone of commit b45de0b with an empty HOME in 35.8 minutes (23:26 to
-  00:02), while trial M6 used 8 threads; later commits touch only the README, the records in
-  runs/ and signoff/pending.
+- The merge loop no longer ends at the table's end registers (doc/design_review.rst, fourth
+  review). A merging entry's end is written one cycle after its hit from a shared end register,
+  and two copies of a per-entry extend flag select the shared register's compares and the
+  table's end outputs. `make equivalence-merge_end_flag` proves the merger equal at every port
+  in every cycle to the earlier one, at WINDOW_ENTRIES 3 (36 s), and its bad case gives a
+  counterexample. At placement the loop now meets 12.5 ns by 0.124 ns (P11), against a miss of
+  the enable tree and the data-enable setup before.
+- The global-route stage balances core_clk's and axi_clk's leaves on the global route's
+  estimate before its repairs and hold sessions, and the route stage repairs slew after the
+  antenna gates, so that the one detailed route lays both (F1).
+- Synthesis maps for delay against 9.0 ns, which left the cell count unchanged and took setup at
+  placement from -0.214 to -0.061 ns (P10, P11).
+- CI passed on a clean clone of commit 9319d8f with an empty HOME in 55.7 minutes, beside two
+  8-thread runs; later commits change the global-route stage, synthesis's delay target, the
+  records and the documents (CI on e493b3e: see below).
 
 Open:
 
 - Setup misses 12.5 ns by 0.870 ns on 581 endpoints at sign-off (S1), worst in the merge loop's
-  second cycle, from the ingress window registers to the table's data enables. On the flow's
-  extraction the post-route repair's sizing reached +0.002 ns on its estimate, but its changes
-  have not been routed (below). Three attempts on the loop are recorded: the rebuild (R8), the
-  tree (C5) and the table's late clock (U1, rejected, since hold repair then padded the loop).
+  second cycle, from the ingress window registers to the table's data enables. After M6's
+  post-route repair and fresh route, the flow's extraction read -0.537 ns on 341 endpoints (M6),
+  not signed off. Four attempts on the loop are recorded: the rebuild (R8), the tree (C5), the
+  table's late clock (U1, rejected, since hold repair then padded the loop) and the extend flags
+  (P10, P11), which have not yet been routed. The plan's target for the loop, 12.0 ns at
+  placement with ideal clocks, is missed by about 0.38 ns (P11): its start and end compares are
+  still mapped as about 7 ns of cells in series.
   At 12.0 ns on S1's slow-corner parasitics (`make eco-set`), 1,277 endpoints fail (-1.370 ns,
   TNS -663.9 ns), with 5,122 instances on their worst paths against the ECO's budget of 1,836
   (2% of 91,808).
@@ -132,10 +157,14 @@ Open:
   the ingress tick registers on the same balanced leaves, and the earliest (3.99 ns) are queue
   buffer words behind their clock gates.
 - The layer item is not met: met4 carries 5 to 10% of the wire.
-- The merge loop's serial compares are still mapped by synthesis as chains of about 13 cells; a
-  trial that mapped the compare alone placed worse (S9).
+- The merge loop's serial compares are still mapped by synthesis as chains of about 13 to 15
+  cells, also against the 9.0 ns target; a trial that mapped the compare alone placed worse (S9).
+- With the current RTL the tree builder made a later tree than for c9639ee: core_clk's insertion
+  delay at ss after the tree was 4.726 to 5.312 ns with 0.586 ns of skew, against 4.130 to 4.474
+  ns and 0.344 ns (P10 against F1), and the global-route stage's skew step then delayed 1,033
+  leaves.
 - CI takes about 30 minutes against an aim of 20 (35.8 minutes at b45de0b beside an 8-thread
-  run). Global placement takes most of it: at 52d39a6 it ran 24 minutes, with 13 routability
+  run, 55.7 minutes at 9319d8f beside two). Global placement takes most of it: at 52d39a6 it ran 24 minutes, with 13 routability
   iterations that each route the block globally, 12 of which reverted to their snapshot. The
   source checks already run beside the flow. A shorter placement would no longer be the real
   flow's.
