@@ -540,3 +540,36 @@ not reach that figure.
      - not reached
      - -
      - ``m1_m5_post_route_repair.rst``
+   * - F1
+     - c9639ee, clean clone; flow b45de0b to the tree, 9319d8f's global-route and route stages
+     - route stage (detailed routing in progress when the work landed)
+     - -0.039 placement; -0.429 global route after repair (R11: -0.516)
+     - -0.449; -81.4
+     - 559 after placement
+     - +0.036 (ss alone), +0.064 (ff alone) at global route
+     - 0
+     - -
+     - 68,034
+     - ``f1_rebuild.rst``
+   * - P10
+     - 665dc03 (extend flags), flow 9319d8f to the tree, ab000aa's global route
+     - global route
+     - -0.214 placement
+     - -1.176
+     - 191 after placement
+     - +0.071 placement
+     - -
+     - -
+     - 69,947
+     - ``p10_p11_extend_flags.rst``
+   * - P11
+     - 665dc03, synthesis against 9.0 ns (adopted in e493b3e)
+     - placement
+     - -0.061
+     - -0.430
+     - 184
+     - +0.072
+     - -
+     - -
+     - 69,947
+     - ``p10_p11_extend_flags.rst``
