@@ -1,7 +1,8 @@
 P10 and P11: the merger's extend flags, placed
 ==============================================
 
-P10 ran ``make synth place cts global-route`` at 8 threads in a clean clone of commit 9319d8f,
+P10 ran ``make synth place cts global-route`` at 8 threads in a clean clone of commit 9319d8f
+(global route with ab000aa's fix),
 the first RTL with the merger's extend flags (665dc03): a merging entry's end is written one
 cycle after its hit from a shared end register, and two copies of a per-entry flag select the
 shared register's compares and the table's end outputs. The function at the merger's ports is
@@ -60,6 +61,46 @@ The worst path of P10 is no longer in the merger: ``u_pacer.g_link[0].u_bucket.l
 ``u_pacer.grant[15]`` (-0.214 ns), through a mux4 and four or4 cells in series. It also met its
 target at synthesis, where it was the worst path of the netlist (-0.200 ns at 12.5 ns, ideal
 clocks and no wires).
+
+P10 tree and global route
+-------------------------
+
+The tree builder made a later and wider tree on P10's placement than on F1's: core_clk at ss
+4.726 to 5.312 ns after the tree stage (mean 4.828 ns, skew 0.586 ns) against 4.130 to 4.474 ns
+(0.344 ns), with setup after the tree at -0.564 ns against -0.145 ns. The global-route stage's
+first attempt stopped in its skew step (``invalid command name "NULL"``): odb's findNet missed
+277 leaf nets whose names hold escaped brackets, and the step now finds them through OpenSTA
+(ab000aa). The step then bypassed 4 balancing buffers and delayed 1,033 leaves (0.664 to 0.508
+ns on the estimate) and left axi_clk (0.322 ns) alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at ss, global route's estimate
+     - F1 (c9639ee)
+     - P10 (665dc03)
+   * - setup before repair
+     - -0.940 ns, TNS -381.7 ns
+     - -1.202 ns, TNS -145.8 ns
+   * - setup after repair and the hold sessions
+     - -0.429 ns, TNS -81.4 ns, 418 endpoints
+     - -0.746 ns, TNS -40.3 ns, 127 endpoints
+   * - worst endpoint after repair
+     - ``g_entry[6].end_slot[10]`` (DE)
+     - ``g_entry[4].extend`` (D)
+   * - hold at ss alone, at ff alone
+     - +0.036 ns, +0.064 ns
+     - +0.261 ns, +0.074 ns
+   * - core_clk insertion delay, skew
+     - 4.003 to 4.508 ns, 0.505 ns
+     - 4.720 to 5.237 ns, 0.518 ns
+   * - overflow, met1 and met2 usage
+     - 0
+     - 0, 39.9% and 30.9%
+
+The flags cut the failing endpoints to a third and TNS to half, but the worst path is still the
+loop, now 0.3 ns further from 12.5 ns than F1's on this estimate, with its clocks 0.7 ns later
+and its compares as long as before. The global-route stage took 65 minutes.
 
 P11: synthesis against 9.0 ns
 -----------------------------

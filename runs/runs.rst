@@ -554,11 +554,11 @@ not reach that figure.
    * - P10
      - 665dc03 (extend flags), flow 9319d8f to the tree, ab000aa's global route
      - global route
-     - -0.214 placement
-     - -1.176
+     - -0.214 placement; -0.746 global route after repair
+     - -1.176; -40.3
      - 191 after placement
-     - +0.071 placement
-     - -
+     - +0.261 (ss alone), +0.074 (ff alone) at global route
+     - 0
      - -
      - 69,947
      - ``p10_p11_extend_flags.rst``
