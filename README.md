@@ -24,7 +24,7 @@ and routed globally (P10), not yet routed. R7 was the last sign-off of the froze
 
 | target | specification | base revision, 12.5 ns | ECO revision, 12.0 ns |
 |---|---|---|---|
-| setup at ss | met | sign-off: -0.870 ns, 581 endpoints, TNS -218.5 ns, merge loop second cycle worst (S1: RTL c9639ee, route J3 at b385d20, no post-route repair). Flow's extraction after the post-route repair: -0.537 ns, 341 endpoints (M6, c9639ee). At placement with ideal clocks, RTL 665dc03: -0.061 ns, 13 endpoints, the loop +0.124 ns (P11, e493b3e); c9639ee: -0.039 ns (F1). Before: -1.743 ns, 1,772 endpoints (R7, b5c0ece) | not started. S1 at 12.0 ns (`make eco-set`): -1.370 ns, 1,277 endpoints, 5,122 instances on their paths against a budget of 1,836 |
+| setup at ss | met | sign-off: -0.870 ns, 581 endpoints, TNS -218.5 ns, merge loop second cycle worst (S1: RTL c9639ee, route J3 at b385d20, no post-route repair). Flow's extraction after the post-route repair: -0.537 ns, 341 endpoints (M6, c9639ee). At placement with ideal clocks, RTL 665dc03: -0.061 ns, 13 endpoints, the loop +0.124 ns (P11, e493b3e); c9639ee: -0.039 ns (F1). Global route after repair, 665dc03: -0.746 ns, 127 endpoints, worst in the loop (P10); c9639ee: -0.429 ns, 418 endpoints (F1). Before: -1.743 ns, 1,772 endpoints (R7, b5c0ece) | not started. S1 at 12.0 ns (`make eco-set`): -1.370 ns, 1,277 endpoints, 5,122 instances on their paths against a budget of 1,836 |
 | hold, every corner | 0.05 ns uncertainty | sign-off: +0.032 ns, met in every mode and corner (S1). R7: -0.704 ns at ss, 22 to 28 endpoints | not started |
 | core_clk skew | at most 0.50 ns at ss (plan) | clock check on S1's final database: 0.713 ns at ss (insertion delay 3.874 to 4.587 ns), fails. M6's final database: 0.534 ns, and axi_clk 0.530 ns, on the flow's extraction; the clock check fails. R13: 0.940 ns; R7: 1.65 ns. On the global route's estimate after the skew step and repairs: 0.505 ns (F1, global-route stage of 9319d8f on c9639ee) | frozen with the base |
 | clock tree, sign-off | clock-pin slew 150 ps at tt, port registers within 0.5 ns | 31 pins over 150 ps, worst 264.2 ps; port registers within the window (S1). R7: 135 pins, one port register 0.516 ns from the mean | frozen with the base |
