@@ -69,3 +69,16 @@ Two rounds of antenna gates (786 and 280 buffers made buf_16, 1,098 and 354 buf_
 took setup to -0.546 ns on the estimate. The slew repair after them, new in c91c17e, found 522
 slew and 6 capacitance violations, resized 305 cells and added 176 buffers, and left setup at
 -0.645 ns on 538 endpoints, with core_clk's skew at 0.528 ns. Jumpers went on 216 nets.
+
+Detailed routing tracked J3's route of R11's global route, more slowly, with two 8-thread runs
+and CI beside it. Violations after each iteration:
+
+.. code-block:: text
+
+   J3: 104153 70406 66556 20348 8013 4567 3036 2574 1865 1309 ...  0 after 23
+   F1: 104849 71660 66847 21143 9450 5295 3336 2568 2292 1692
+
+F1 was stopped by hand in its eleventh iteration, about 2.5 hours into the route stage, so that
+the work could land. It has no routed database, no extracted timing and no antenna or DRC
+figure, and the antennas and post-route repair stages were not run. Whether the skew step at
+global route holds core_clk's extracted skew under 0.50 ns is therefore still open.

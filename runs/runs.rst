@@ -542,7 +542,7 @@ not reach that figure.
      - ``m1_m5_post_route_repair.rst``
    * - F1
      - c9639ee, clean clone; flow b45de0b to the tree, 9319d8f's global-route and route stages
-     - route stage (detailed routing in progress when the work landed)
+     - route stage, stopped by hand in the eleventh iteration of detailed routing (1,692 violations after the tenth)
      - -0.039 placement; -0.429 global route after repair (R11: -0.516)
      - -0.449; -81.4
      - 559 after placement

@@ -116,9 +116,9 @@ Closed since R7:
   antenna gates, so that the one detailed route lays both (F1).
 - Synthesis maps for delay against 9.0 ns, which left the cell count unchanged and took setup at
   placement from -0.214 to -0.061 ns (P10, P11).
-- CI passed on a clean clone of commit 9319d8f with an empty HOME in 55.7 minutes, beside two
-  8-thread runs; later commits change the global-route stage, synthesis's delay target, the
-  records and the documents (CI on e493b3e: see below).
+- CI passed on a clean clone of commit e493b3e with an empty HOME in 56.0 minutes (05:48 to
+  06:44), beside two 8-thread runs, and on 9319d8f in 55.7 minutes. Later commits touch only the
+  README, the records in runs/, the plan and signoff/pending.
 
 Open:
 
@@ -164,7 +164,7 @@ Open:
   ns and 0.344 ns (P10 against F1), and the global-route stage's skew step then delayed 1,033
   leaves.
 - CI takes about 30 minutes against an aim of 20 (35.8 minutes at b45de0b beside an 8-thread
-  run, 55.7 minutes at 9319d8f beside two). Global placement takes most of it: at 52d39a6 it ran 24 minutes, with 13 routability
+  run, 56.0 minutes at e493b3e beside two). Global placement takes most of it: at 52d39a6 it ran 24 minutes, with 13 routability
   iterations that each route the block globally, 12 of which reverted to their snapshot. The
   source checks already run beside the flow. A shorter placement would no longer be the real
   flow's.
