@@ -29,8 +29,30 @@ set parameters {}
 if {[info exists ::env(WINDOW_ENTRIES)] && $::env(WINDOW_ENTRIES) ne ""} {
     lappend parameters -G WINDOW_ENTRIES=$::env(WINDOW_ENTRIES)
 }
-read_slang --top $top --ignore-assertions {*}$parameters {*}$::env(RTL_FILES)
+# The merger is elaborated on its own and joined to the top as a module, so that it can be
+# mapped apart (MERGER MAPPING). The top's override of WINDOW_ENTRIES then names a parameter that
+# the joined module no longer has, so that check is off, and both reads take the same value.
+set merger drr_window_merger
+set merger_file [lsearch -inline -glob $::env(RTL_FILES) */$merger.sv]
+set top_file [lsearch -inline -glob $::env(RTL_FILES) */$top.sv]
+set merger_apart 0
+if {$top ne $merger && $merger_file ne "" && $top_file ne ""} {
+    set handle [open $top_file]
+    set merger_apart [regexp "\\m$merger\\M" [read $handle]]
+    close $handle
+}
+set package_file [lsearch -inline -glob $::env(RTL_FILES) */drr_pkg.sv]
+if {$merger_apart} {
+    read_slang --top $merger --ignore-assertions {*}$parameters $package_file $merger_file
+    set rtl_files [lsearch -all -inline -not -exact $::env(RTL_FILES) $merger_file]
+    read_slang --top $top --ignore-assertions {*}$parameters -Wno-undefined-param-override {*}$rtl_files
+} else {
+    read_slang --top $top --ignore-assertions {*}$parameters {*}$::env(RTL_FILES)
+}
 hierarchy -check -top $top
+if {$merger_apart} {
+    setattr -mod -set keep_hierarchy 1 $merger
+}
 
 # GENERIC SYNTHESIS
 # Adders and comparators take a Kogge-Stone carry tree in place of the stock Brent-Kung one,
@@ -61,7 +83,26 @@ close $file
 # mapping, then buffering and sizing from the constraint file's drive and load.
 set abc_script "+&get -n;&st;&dch;&nf {D};&st;&syn2;&if -g -K 6;&synch2;&nf {D};&st;&syn2;&if -g -K 6;&synch2;&nf {D};&put;buffer -c;topo;stime -c;upsize -c {D};dnsize -c {D}"
 set target_ps [expr {round($::env(SYNTH_PERIOD_NS) * 1000)}]
-abc -liberty $slow_lib {*}$dont_use -constr $constraints -D $target_ps -script $abc_script
+
+# MERGER MAPPING
+# The script above rewrites the merger's (less, equal) compare trees into chains of 15 to 18
+# cells, because its area recovery reaches every path shorter than the design's longest, and
+# the merge loop then missed 12.0 ns at placement (run P11). The merger is therefore mapped
+# apart from its balanced structure, without rewriting, for about 2,300 more cells. ABC leaves a
+# few of its enables on up to 61 loads unbuffered, so the synthesis timing report reads them at
+# several ns of slew until the placer's repair_design buffers them.
+set balanced_script "+strash;balance;map {D};topo;stime -c;buffer -c;upsize -c {D};dnsize -c {D}"
+if {$merger_apart} {
+    abc -liberty $slow_lib {*}$dont_use -constr $constraints -D $target_ps -script $balanced_script $merger
+    abc -liberty $slow_lib {*}$dont_use -constr $constraints -D $target_ps -script $abc_script $top
+    setattr -mod -unset keep_hierarchy $merger
+    flatten
+    hierarchy -top $top
+} elseif {$top eq $merger} {
+    abc -liberty $slow_lib {*}$dont_use -constr $constraints -D $target_ps -script $balanced_script
+} else {
+    abc -liberty $slow_lib {*}$dont_use -constr $constraints -D $target_ps -script $abc_script
+}
 
 splitnets
 opt_clean -purge
