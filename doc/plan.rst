@@ -31,7 +31,7 @@ Units
      - ``drr_window_merger``
      - open-window table of WINDOW_ENTRIES places in arrival order, one-cycle compare and merge, newest end
      - 11,000 (12 entries)
-     - 7,766 (8 places)
+     - 9,971 (8 places)
    * - page index
      - ``drr_page_index``
      - four 512x32 SRAMs (one per group of four buffers), issue position per buffer, 16 x 128 fetched-slot map, one pick per group and cycle, configuration port
@@ -61,9 +61,10 @@ Units
 Measured counts come from synthesizing each unit alone (``make synth-units``, run S3 and later,
 WINDOW_ENTRIES 8). The ingress and merger counts are those of the merge loop described below,
 which moved the s - 1 arithmetic from the table into decode, and wrote a merging entry's end one
-cycle after its hit (the merger had 6,300 cells before that change). The flat netlist has 69,947
-cells (run P10, commit 665dc03; 68,034 in run R8 before the extend flags, and 67,198 for the RTL
-of run R7). The plan's total of about 37,000 is corrected to that figure, and the locked ceiling
+cycle after its hit. The merger is mapped apart from the rest (Merge loop, below), which took it
+from 7,766 to 9,971 cells (6,300 before the extend flags). The flat netlist has 72,202 cells (run
+P12, commit f02a48c; 69,947 before the merger was mapped apart, 68,034 in run R8 before the
+extend flags, and 67,198 for the RTL of run R7). The plan's total of about 37,000 is corrected to that figure, and the locked ceiling
 of 74,000 cells holds it. The page index holds 2,048 map flops with their set and clear logic,
 a search per group and the distance arithmetic against the newest end, and the pacer keeps three
 precomputed terms in each of its 20 buckets to fit 12.0 ns, so both are far above their
@@ -333,6 +334,13 @@ library and sized, against 12.0 ns less 0.375 ns of uncertainty:
      - 0.39
    * - total
      - 8.2
+
+Synthesis keeps the compares' trees only when the merger is mapped apart. ABC's full script
+recovers area on every path shorter than the design's longest, and rebuilt each compare as a
+chain of 15 to 18 cells, so the loop took about 8.5 ns at synthesis and missed 12.0 ns at
+placement by 0.38 ns (run P11). The merger is therefore mapped from its balanced structure
+without rewriting, and the loop then meets 12.0 ns at placement with ideal clocks by 1.07 ns
+(run P12).
 
 This leaves about 3.4 ns for the tree's skew and the wire, against 1.7 ns measured in R7. With
 the end registers on the loop, the enable buffering to 44 flops (1.25 ns) and the data-enable

@@ -573,3 +573,25 @@ not reach that figure.
      - -
      - 69,947
      - ``p10_p11_extend_flags.rst``
+   * - P12
+     - 665dc03, merger mapped apart in synthesis (adopted in f02a48c)
+     - placement
+     - 0.000 (-0.495 at 12.0 ns; merge loop +1.067 at 12.0 ns)
+     - 0 (-24.1 at 12.0 ns)
+     - 138
+     - +0.070
+     - -
+     - -
+     - 72,202
+     - ``p12_merger_mapping.rst``
+   * - P13
+     - 665dc03, global placement only, 4 threads, timestamped log
+     - global placement (37.3 minutes, 25 of them in the first timing-driven iteration)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 69,947
+     - ``p12_merger_mapping.rst``

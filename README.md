@@ -19,12 +19,12 @@ the stage is named. S1 is the last sign-off (RTL c9639ee, SIGNOFF FAIL): it read
 database without post-route repair. M6 repaired that database on extracted wires and routed it
 again (flow figures only; its sign-off S2 was cut off with its machine). The current RTL
 (665dc03) writes a merging entry's end one cycle after its hit; it has been placed (P10, P11)
-and routed globally (P10), not yet routed. R7 was the last sign-off of the frozen RTL
-(b5c0ece).
+and routed globally (P10). Since f02a48c synthesis maps the merger apart, and that netlist has
+been placed (P12). R7 was the last sign-off of the frozen RTL (b5c0ece).
 
 | target | specification | base revision, 12.5 ns | ECO revision, 12.0 ns |
 |---|---|---|---|
-| setup at ss | met | sign-off: -0.870 ns, 581 endpoints, TNS -218.5 ns, merge loop second cycle worst (S1: RTL c9639ee, route J3 at b385d20, no post-route repair). Flow's extraction after the post-route repair: -0.537 ns, 341 endpoints (M6, c9639ee). At placement with ideal clocks, RTL 665dc03: -0.061 ns, 13 endpoints, the loop +0.124 ns (P11, e493b3e); c9639ee: -0.039 ns (F1). Global route after repair, 665dc03: -0.746 ns, 127 endpoints, worst in the loop (P10); c9639ee: -0.429 ns, 418 endpoints (F1). Before: -1.743 ns, 1,772 endpoints (R7, b5c0ece) | not started. S1 at 12.0 ns (`make eco-set`): -1.370 ns, 1,277 endpoints, 5,122 instances on their paths against a budget of 1,836 |
+| setup at ss | met | sign-off: -0.870 ns, 581 endpoints, TNS -218.5 ns, merge loop second cycle worst (S1: RTL c9639ee, route J3 at b385d20, no post-route repair). Flow's extraction after the post-route repair: -0.537 ns, 341 endpoints (M6, c9639ee). At placement with ideal clocks, RTL 665dc03 with the merger mapped apart: met, 0 endpoints, the loop +1.067 ns at 12.0 ns (P12, f02a48c); before: -0.061 ns, 13 endpoints, the loop -0.376 ns at 12.0 ns (P11, e493b3e); c9639ee: -0.039 ns (F1). Global route after repair, 665dc03: -0.746 ns, 127 endpoints, worst in the loop (P10); c9639ee: -0.429 ns, 418 endpoints (F1). Before: -1.743 ns, 1,772 endpoints (R7, b5c0ece) | not started. S1 at 12.0 ns (`make eco-set`): -1.370 ns, 1,277 endpoints, 5,122 instances on their paths against a budget of 1,836 |
 | hold, every corner | 0.05 ns uncertainty | sign-off: +0.032 ns, met in every mode and corner (S1). R7: -0.704 ns at ss, 22 to 28 endpoints | not started |
 | core_clk skew | at most 0.50 ns at ss (plan) | clock check on S1's final database: 0.713 ns at ss (insertion delay 3.874 to 4.587 ns), fails. M6's final database: 0.534 ns, and axi_clk 0.530 ns, on the flow's extraction; the clock check fails. R13: 0.940 ns; R7: 1.65 ns. On the global route's estimate after the skew step and repairs: 0.505 ns (F1, global-route stage of 9319d8f on c9639ee) | frozen with the base |
 | clock tree, sign-off | clock-pin slew 150 ps at tt, port registers within 0.5 ns | 31 pins over 150 ps, worst 264.2 ps; port registers within the window (S1). R7: 135 pins, one port register 0.516 ns from the mean | frozen with the base |
@@ -33,7 +33,7 @@ and routed globally (P10), not yet routed. R7 was the last sign-off of the froze
 | request latency | at most 11 cycles | 11 (sign-off bench `latency`, CI on 9319d8f) | same RTL |
 | open-window table | 8 to 16 entries | 8 windows in 8 places (merge run capacity case, cdd2796) | same RTL |
 | die outline | frozen at RTL freeze, at most 5,679,000 um2 | 2911.80 x 1950.24 um (5,678,709 um2), 45.95% starting utilization (R8) | same outline |
-| size | 74,000 cells (locked ceiling) | 69,947 cells in synthesis at WINDOW_ENTRIES 8 (P10 and P11, RTL 665dc03); 68,034 for c9639ee (F1) | not started |
+| size | 74,000 cells (locked ceiling) | 72,202 cells in synthesis at WINDOW_ENTRIES 8 (P12, RTL 665dc03, synthesis of f02a48c); 69,947 before the merger was mapped apart (P10, P11); 68,034 for c9639ee (F1) | not started |
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (sign-off mutants check, CI on 9319d8f) | same RTL |
 | line and branch coverage | 90% | 100% of lines, 99.4% of branches (CI on 9319d8f) | same RTL |
 | routing | no overflow, no violation | S1 (route J3, b385d20): 0 violations after 23 iterations, DRC and LVS pass at sign-off. Global route 0 overflow (R10, R11, J2) | not started |
@@ -116,6 +116,11 @@ Closed since R7:
   antenna gates, so that the one detailed route lays both (F1).
 - Synthesis maps for delay against 9.0 ns, which left the cell count unchanged and took setup at
   placement from -0.214 to -0.061 ns (P10, P11).
+- Synthesis maps the merger apart from the rest, from its balanced structure and without ABC's
+  rewriting, which had rebuilt its compare trees as chains of 15 to 18 cells. At placement with
+  ideal clocks the merge loop now meets 12.0 ns by 1.067 ns, against a miss of 0.376 ns, so the
+  plan's target for the loop is met, and 12.5 ns is met at every endpoint (P12, f02a48c). The
+  netlist has 2,255 more cells (72,202).
 - CI passed on a clean clone of commit e493b3e with an empty HOME in 56.0 minutes (05:48 to
   06:44), beside two 8-thread runs, and on 9319d8f in 55.7 minutes. Later commits touch only the
   README, the records in runs/, the plan and signoff/pending.
@@ -127,9 +132,10 @@ Open:
   post-route repair and fresh route, the flow's extraction read -0.537 ns on 341 endpoints (M6),
   not signed off. Four attempts on the loop are recorded: the rebuild (R8), the tree (C5), the
   table's late clock (U1, rejected, since hold repair then padded the loop) and the extend flags
-  (P10, P11), which have not yet been routed. The plan's target for the loop, 12.0 ns at
-  placement with ideal clocks, is missed by about 0.38 ns (P11): its start and end compares are
-  still mapped as about 7 ns of cells in series.
+  (P10, P11) with the merger mapped apart (P12), which have not yet been routed. The plan's
+  target for the loop, 12.0 ns at placement with ideal clocks, is met by 1.07 ns (P12); at
+  12.0 ns the worst placed endpoints are now the pacer's grants, the issue groups' dropped
+  counters and the ingress window registers (-0.49 to -0.43 ns, 138 endpoints).
   At 12.0 ns on S1's slow-corner parasitics (`make eco-set`), 1,277 endpoints fail (-1.370 ns,
   TNS -663.9 ns), with 5,122 instances on their worst paths against the ECO's budget of 1,836
   (2% of 91,808).
@@ -157,17 +163,16 @@ Open:
   the ingress tick registers on the same balanced leaves, and the earliest (3.99 ns) are queue
   buffer words behind their clock gates.
 - The layer item is not met: met4 carries 5 to 10% of the wire.
-- The merge loop's serial compares are still mapped by synthesis as chains of about 13 to 15
-  cells, also against the 9.0 ns target; a trial that mapped the compare alone placed worse (S9).
 - With the current RTL the tree builder made a later tree than for c9639ee: core_clk's insertion
   delay at ss after the tree was 4.726 to 5.312 ns with 0.586 ns of skew, against 4.130 to 4.474
   ns and 0.344 ns (P10 against F1), and the global-route stage's skew step then delayed 1,033
   leaves.
 - CI takes about 30 minutes against an aim of 20 (35.8 minutes at b45de0b beside an 8-thread
-  run, 56.0 minutes at e493b3e beside two). Global placement takes most of it: at 52d39a6 it ran 24 minutes, with 13 routability
-  iterations that each route the block globally, 12 of which reverted to their snapshot. The
-  source checks already run beside the flow. A shorter placement would no longer be the real
-  flow's.
+  run, 56.0 minutes at e493b3e beside two). Global placement takes most of it. With a
+  timestamped log at 4 threads (P13) it took 37.3 minutes, of which the first timing-driven
+  iteration took 25 (15 of them in the resizer's rebuffering), the 15 routability iterations 4
+  and the second timing-driven iteration 7. The source checks already run beside the flow. A
+  shorter placement would no longer be the real flow's.
 - The ECO waits for a signed-off base; no round has been routed to the end (E1, E2, E4). On S1's
   database at 12.0 ns a first round changed 704 instances (budget 1,836) and left setup at
   -0.923 ns on its own estimate (E4), so sizing and pin swaps within the budget do not reach the
