@@ -137,38 +137,51 @@ proc clock_skew_name {block} {
 # route's estimate. The cells that a step adds or moves, and one cell on each net whose pins it
 # changed, are stepped one site aside and back with the incremental route running, so that
 # their nets are routed again (as flow/route_changes.tcl does on a routed block), and the next
-# clock reads a fresh estimate. Returns the bypasses and delays of each clock.
+# round reads a fresh estimate. A delay unloads its leaf's parent net, and the leaves left on
+# that net then arrive earlier (by up to 0.11 ns on P11's global route, which took the skew
+# from 0.453 to 0.534 ns in one round), so each clock gets up to three rounds. Returns the
+# bypasses and delays of each clock.
 proc balance_routed_clocks {clocks corner skew_window congestion_report} {
   set block [ord::get_db_block]
   set step [[[lindex [$block getRows] 0] getSite] getWidth]
   set counts {}
   foreach clock $clocks {
-    estimate_parasitics -global_routing
-    set before [layout_snapshot]
-    lappend counts $clock [repair_clock_skew $clock $corner $skew_window]
-    lassign [layout_changes $before] changed nets
-    set stepped [dict create]
-    foreach name $changed {
-      dict set stepped $name 1
-    }
-    foreach name $nets {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} continue
-      foreach iterm [$net getITerms] {
-        dict set stepped [[$iterm getInst] getName] 1
+    set bypassed 0
+    set delayed 0
+    for {set round 1} {$round <= 3} {incr round} {
+      estimate_parasitics -global_routing
+      set before [layout_snapshot]
+      lassign [repair_clock_skew $clock $corner $skew_window] round_bypassed round_delayed
+      incr bypassed $round_bypassed
+      incr delayed $round_delayed
+      lassign [layout_changes $before] changed nets
+      if {![llength $changed]} {
         break
       }
+      set stepped [dict create]
+      foreach name $changed {
+        dict set stepped $name 1
+      }
+      foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+          dict set stepped [[$iterm getInst] getName] 1
+          break
+        }
+      }
+      global_route -start_incremental
+      foreach name [dict keys $stepped] {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $step}] $y
+        $inst setLocation $x $y
+      }
+      detailed_placement
+      global_route -end_incremental -congestion_report_file $congestion_report
+      puts "clock skew: $clock round $round, [llength $changed] instances changed, [dict size $stepped] stepped"
     }
-    global_route -start_incremental
-    foreach name [dict keys $stepped] {
-      set inst [$block findInst $name]
-      lassign [$inst getLocation] x y
-      $inst setLocation [expr {$x + $step}] $y
-      $inst setLocation $x $y
-    }
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $congestion_report
-    puts "clock skew: $clock, [llength $changed] instances changed, [dict size $stepped] stepped"
+    lappend counts $clock [list $bypassed $delayed]
   }
   estimate_parasitics -global_routing
   return $counts

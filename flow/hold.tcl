@@ -35,6 +35,22 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.1
 set_case_analysis 0 [get_ports scan_en]
 
+# SETUP AFTER THE FAST CORNER'S HOLD CELLS
+# The fast corner's session sees no slow-corner setup. On P12's global route it put a
+# dlygate4sd3_1 (1.16 ns at ss) on input port buf_frag_valid[9], ahead of a load that ends a
+# 6 ns path in a link lane, which then missed 12.5 ns by 1.03 ns at ss. The slow corner's
+# session, which runs last, therefore repairs setup with every hold cell held as it is.
+if {$corner eq $slow_corner} {
+  set hold_cells [get_cells -quiet hold*]
+  if {[llength $hold_cells]} {
+    set_dont_touch $hold_cells
+  }
+  repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+  if {[llength $hold_cells]} {
+    unset_dont_touch $hold_cells
+  }
+}
+
 # LEGALIZATION AND ROUTES
 detailed_placement
 check_placement -verbose
