@@ -68,8 +68,66 @@ loads at 13 ns of slew in the synthesis timing report, which therefore reads -6.
 12.5 ns. The placement's repair_design buffers them (no such path at placement). The change
 costs 2,255 cells (72,202 against the locked ceiling of 74,000) and 0.6% of cell area.
 
-Not run: the tree, routing and sign-off of P12's netlist (its tree and global route were
-started after this record), and sign-off's equivalence check on the new netlist.
+P12 tree and global route
+-------------------------
+
+P12 then ran ``make cts global-route`` (flow of b2c7a91). Figures at ss on each stage's
+estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P11 (665dc03, full script)
+     - P12 (merger mapped apart)
+   * - setup after the tree
+     - -0.287 ns, 8 endpoints
+     - met (0 endpoints)
+   * - core_clk insertion delay and skew after the tree
+     - 4.331 to 4.775 ns, 0.444 ns
+     - 4.506 to 4.935 ns, 0.430 ns
+   * - setup at global route, before repair
+     - -0.917 ns, 322 endpoints
+     - -0.828 ns, 448 endpoints
+   * - skew step on core_clk
+     - 73 delays, 0.453 to 0.534 ns
+     - 1 delay, 0.442 to 0.411 ns
+   * - setup after repair, both corners loaded
+     - -0.564 ns, 70 endpoints, TNS -10.8 ns
+     - -0.072 ns, 7 endpoints, TNS -0.224 ns
+   * - setup at ss alone, after both hold sessions
+     - -0.564 ns, 70 endpoints
+     - -1.030 ns, 68 endpoints, TNS -22.3 ns
+   * - hold at ss alone, at ff alone
+     - +0.205 ns, +0.093 ns
+     - +0.327 ns, +0.082 ns
+   * - global-route stage time
+     - 37 minutes
+     - 33 minutes
+
+Two faults of the global-route stage showed here.
+
+- The fast corner's hold session, which loads ff alone and so sees no slow-corner setup, fixed
+  466 hold endpoints and put a dlygate4sd3_1 on input port ``buf_frag_valid[9]``. At ss that cell
+  takes 1.16 ns, ahead of a load that ends a 6 ns path into ``u_xbar.g_link[2].u_lane.remaining``,
+  and 68 endpoints of the link lanes then missed 12.5 ns by up to 1.03 ns:
+
+  .. code-block:: text
+
+     5.000   9.717 ^ input external delay
+     1.162  10.950 ^ hold51013/X (dlygate4sd3_1)
+     0.814  15.137 v _097553_/X (or3_4)
+            16.816 v u_xbar.g_link[2].u_lane.remaining[9]$_DFFE_PN0P_/D
+            -1.030   slack (VIOLATED)
+
+- On P11 the skew step raised core_clk's skew from 0.453 to 0.534 ns. Run again on P11's tree
+  database with every leaf's change printed, it showed the cause: a delay buffer unloads its
+  leaf's parent net, and the leaves that stay on that net then arrive 30 to 112 ps earlier
+  (``clknet_leaf_638_core_clk_regs`` from 4.186 to 4.074 ns). With up to three rounds, each on a
+  fresh estimate, the same database went from 0.453 ns to 0.534, 0.425 and 0.433 ns (73, 34 and
+  2 delays, 193 s for the three rounds).
+
+Not run: routing and sign-off of P12's netlist, and sign-off's equivalence check on it.
 
 P13: global placement time
 --------------------------

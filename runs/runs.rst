@@ -574,13 +574,13 @@ not reach that figure.
      - 69,947
      - ``p10_p11_extend_flags.rst``
    * - P12
-     - 665dc03, merger mapped apart in synthesis (adopted in f02a48c)
-     - placement
-     - 0.000 (-0.495 at 12.0 ns; merge loop +1.067 at 12.0 ns)
-     - 0 (-24.1 at 12.0 ns)
-     - 138
-     - +0.070
-     - -
+     - 665dc03, merger mapped apart in synthesis (adopted in f02a48c), flow b2c7a91
+     - global route
+     - 0.000 placement (-0.495 at 12.0 ns; merge loop +1.067 at 12.0 ns); global route -0.072 both corners loaded, -1.030 at ss alone after the fast corner's hold cells
+     - 0; -0.224 and -22.3
+     - 138 after placement
+     - +0.327 (ss alone), +0.082 (ff alone) at global route
+     - 0
      - -
      - 72,202
      - ``p12_merger_mapping.rst``
