@@ -595,3 +595,14 @@ not reach that figure.
      - -
      - 69,947
      - ``p12_merger_mapping.rst``
+   * - P14
+     - 665dc03, P12's tree database, global-route stage of 3447d8f
+     - global route; route stage started
+     - -0.060 at ss alone after the stage (P12: -1.030)
+     - -0.108
+     - -
+     - +0.327 (ss alone), +0.082 (ff alone) at global route
+     - 0
+     - -
+     - 72,202
+     - ``p14_route.rst``

@@ -121,6 +121,15 @@ Closed since R7:
   ideal clocks the merge loop now meets 12.0 ns by 1.067 ns, against a miss of 0.376 ns, so the
   plan's target for the loop is met, and 12.5 ns is met at every endpoint (P12, f02a48c). The
   netlist has 2,255 more cells (72,202).
+- The global-route stage's slow-corner hold session repairs setup last, with every hold cell
+  held as it is. The fast corner's session sees no slow-corner setup, and on P12's tree
+  database it put a delay cell (1.16 ns at ss) on an input port ahead of a 6 ns path, so that
+  68 endpoints missed 12.5 ns at ss alone by up to 1.030 ns; with the repair the same database
+  read -0.060 ns on 2 endpoints, with hold unchanged at ss and ff (P14, commit 3447d8f).
+- The skew step takes up to three rounds on a fresh estimate each. A delay buffer unloads its
+  leaf's parent net, so the leaves left on that net arrive earlier, and one round took P11's
+  core_clk skew from 0.453 to 0.534 ns on the global route's estimate; three rounds on the same
+  database gave 0.433 ns (3447d8f).
 - CI passed on a clean clone of commit e493b3e with an empty HOME in 56.0 minutes (05:48 to
   06:44), beside two 8-thread runs, and on 9319d8f in 55.7 minutes. Later commits touch only the
   README, the records in runs/, the plan and signoff/pending.
