@@ -37,9 +37,10 @@ Global route
      - 33 minutes
      - 32 minutes
 
-The hold at ff was read at the end of the fast corner's session. The slow session's setup
-repair changes no hold cell, but it may resize other cells on short paths, and ff hold is not
-read again until the route stage (both corners loaded) and sign-off.
+The slow session's setup repair changes no hold cell, but it may resize other cells on short
+paths, and the stage reads ff only in the fast session, before it. A separate session at ff
+alone on the stage's output read hold at +0.082 ns, with scan_en held at 0 and with it free,
+so the repair took nothing off the fast corner's hold.
 
 The route stage of 3447d8f then ran on this database with make (the stamps of the earlier
 stages refreshed, the synthesized netlist identical to P12's).
