@@ -37,8 +37,7 @@ foreach round {1 2} {
 # worst of the 1,167 pins over their slew limit at sign-off of J3's route (S1) were inputs of
 # such buf_12 gates. Slew and capacitance are therefore repaired on the last global route's
 # estimate, with the margins of the global-route stage, and the changed cells are routed
-# globally again. Setup is not repaired here, since repair_timing may take out the hold cells
-# that the global-route stage's hold sessions put in.
+# globally again.
 estimate_parasitics -global_routing
 report_stage route_antenna_gates
 repair_design -slew_margin 20 -cap_margin 20
@@ -47,6 +46,24 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_route_repair.rpt
 estimate_parasitics -global_routing
 report_stage route_repair
+
+# SETUP AFTER THE SLEW REPAIR
+# The slew repair put wire buffers into the merge loop, and on P14's global route setup fell from
+# -0.203 to -0.806 ns at u_merger.table_tail. Setup is repaired here with every hold cell held
+# as it is, since repair_timing would otherwise take out the hold sessions' cells.
+set hold_cells [get_cells -quiet hold*]
+if {[llength $hold_cells]} {
+  set_dont_touch $hold_cells
+}
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+if {[llength $hold_cells]} {
+  unset_dont_touch $hold_cells
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_route_setup.rpt
+estimate_parasitics -global_routing
+report_stage route_setup
 
 repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -iterations 3 -ratio_margin 10
 

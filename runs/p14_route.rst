@@ -44,3 +44,54 @@ so the repair took nothing off the fast corner's hold.
 
 The route stage of 3447d8f then ran on this database with make (the stamps of the earlier
 stages refreshed, the synthesized netlist identical to P12's).
+
+Route stage
+-----------
+
+The route stage's antenna gates and slew repair, on the global route's estimate at ss with both
+corners loaded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figure
+   * - antenna gates, round 1
+     - 1,772 nets over the ratio at a 10% margin: 767 buffers made buf_16, 1,177 buf_12 inserted
+   * - antenna gates, round 2
+     - 657 nets: 262 buf_16, 397 buf_12
+   * - setup after the gates
+     - -0.203 ns, 58 endpoints, TNS -4.356 ns
+   * - slew repair (470 slew and 9 capacitance pins)
+     - 286 resized, 163 buffers in 219 nets
+   * - setup after the slew repair
+     - -0.806 ns, 80 endpoints, TNS -9.168 ns
+   * - jumpers
+     - 406 nets over the ratio before, 236 after
+   * - decap
+     - 5,469 cells, 200 pF
+
+The slew repair put wire buffers into the merge loop's path to the table's tail pointer, which
+then missed 12.5 ns by 0.806 ns:
+
+.. code-block:: text
+
+   1.027   5.854 ^ u_ingress.window_before[1]$_DFF_P_/Q (sdfxtp_4)
+   0.355  12.028 v wire52941/X (buf_2)
+   0.358  12.386 v wire52940/X (buf_2)
+   0.330  12.716 v wire52939/X (buf_4)
+   0.432  15.012 ^ wire45341/X (buf_4)
+   0.357  15.369 ^ wire45340/X (buf_2)
+          16.580 v u_merger.table_tail[3]$_DFFE_PN0P_/D (sdfrtp_1)
+          -0.806   slack (VIOLATED)
+
+The route stage made no setup repair, so P14's detailed route carries that miss. A trial on the
+same global-route database ran the stage's steps up to the jumpers, then ``repair_timing
+-setup -setup_margin 0.05 -skip_buffer_removal`` with the 908 hold cells held by
+``set_dont_touch``, and an incremental global route: setup went to 0.000 ns on the estimate in
+31 s of repair, with hold unchanged (both corners loaded: -0.327 ns at ss and -0.696 ns at ff
+before and after, which the one-corner sessions do not read as misses). The route stage now
+makes that repair after the slew repair, ahead of the jumpers. The stage script of the commit
+that adds it, run on the same database up to the jumpers (trial T2, 4 threads), gave 0.000 ns,
+0 endpoints, after the repair (79 cells upsized, 18 buffers, 61 pin swaps, one clone) and hold
+unchanged.
