@@ -20,13 +20,14 @@ database without post-route repair. M6 repaired that database on extracted wires
 again (flow figures only; its sign-off S2 was cut off with its machine). The current RTL
 (665dc03) writes a merging entry's end one cycle after its hit; it has been placed (P10, P11)
 and routed globally (P10). Since f02a48c synthesis maps the merger apart, and that netlist has
-been placed (P12). R7 was the last sign-off of the frozen RTL (b5c0ece).
+been placed and routed globally (P12, P14); its detailed route had not converged when the work
+landed. R7 was the last sign-off of the frozen RTL (b5c0ece).
 
 | target | specification | base revision, 12.5 ns | ECO revision, 12.0 ns |
 |---|---|---|---|
-| setup at ss | met | sign-off: -0.870 ns, 581 endpoints, TNS -218.5 ns, merge loop second cycle worst (S1: RTL c9639ee, route J3 at b385d20, no post-route repair). Flow's extraction after the post-route repair: -0.537 ns, 341 endpoints (M6, c9639ee). At placement with ideal clocks, RTL 665dc03 with the merger mapped apart: met, 0 endpoints, the loop +1.067 ns at 12.0 ns (P12, f02a48c); before: -0.061 ns, 13 endpoints, the loop -0.376 ns at 12.0 ns (P11, e493b3e); c9639ee: -0.039 ns (F1). Global route after repair, 665dc03: -0.746 ns, 127 endpoints, worst in the loop (P10); c9639ee: -0.429 ns, 418 endpoints (F1). Before: -1.743 ns, 1,772 endpoints (R7, b5c0ece) | not started. S1 at 12.0 ns (`make eco-set`): -1.370 ns, 1,277 endpoints, 5,122 instances on their paths against a budget of 1,836 |
+| setup at ss | met | sign-off: -0.870 ns, 581 endpoints, TNS -218.5 ns, merge loop second cycle worst (S1: RTL c9639ee, route J3 at b385d20, no post-route repair). Flow's extraction after the post-route repair: -0.537 ns, 341 endpoints (M6, c9639ee). At placement with ideal clocks, RTL 665dc03 with the merger mapped apart: met, 0 endpoints, the loop +1.067 ns at 12.0 ns (P12, f02a48c); before: -0.061 ns, 13 endpoints, the loop -0.376 ns at 12.0 ns (P11, e493b3e); c9639ee: -0.039 ns (F1). Global route at ss alone after the global-route stage of 3447d8f, merger mapped apart: -0.060 ns, 2 endpoints (P14); the same stage before its fix: -1.030 ns, 68 endpoints (P12). Global route after repair, 665dc03 before the merger was mapped apart: -0.746 ns, 127 endpoints, worst in the loop (P10); c9639ee: -0.429 ns, 418 endpoints (F1). Before: -1.743 ns, 1,772 endpoints (R7, b5c0ece) | not started. S1 at 12.0 ns (`make eco-set`): -1.370 ns, 1,277 endpoints, 5,122 instances on their paths against a budget of 1,836 |
 | hold, every corner | 0.05 ns uncertainty | sign-off: +0.032 ns, met in every mode and corner (S1). R7: -0.704 ns at ss, 22 to 28 endpoints | not started |
-| core_clk skew | at most 0.50 ns at ss (plan) | clock check on S1's final database: 0.713 ns at ss (insertion delay 3.874 to 4.587 ns), fails. M6's final database: 0.534 ns, and axi_clk 0.530 ns, on the flow's extraction; the clock check fails. R13: 0.940 ns; R7: 1.65 ns. On the global route's estimate after the skew step and repairs: 0.505 ns (F1, global-route stage of 9319d8f on c9639ee) | frozen with the base |
+| core_clk skew | at most 0.50 ns at ss (plan) | clock check on S1's final database: 0.713 ns at ss (insertion delay 3.874 to 4.587 ns), fails. M6's final database: 0.534 ns, and axi_clk 0.530 ns, on the flow's extraction; the clock check fails. R13: 0.940 ns; R7: 1.65 ns. On the global route's estimate after the skew step and repairs: 0.411 ns (P14, 3447d8f, merger mapped apart); 0.505 ns (F1, global-route stage of 9319d8f on c9639ee) | frozen with the base |
 | clock tree, sign-off | clock-pin slew 150 ps at tt, port registers within 0.5 ns | 31 pins over 150 ps, worst 264.2 ps; port registers within the window (S1). R7: 135 pins, one port register 0.516 ns from the mean | frozen with the base |
 | link rate, sustained | 1000 words per 1000 cycles | 1000 (sign-off bench `workload`, CI on 9319d8f, RTL 665dc03) | same RTL |
 | fragment latency | at most 6 cycles | 5 (sign-off bench `latency`, CI on 9319d8f) | same RTL |
@@ -55,9 +56,10 @@ and the clock check fails (core_clk skew 0.713 ns).
 The machine that held trial M6's databases and its sign-off S2 was replaced before S2 ended, so
 no sign-off of M6 exists. Run F1 rebuilt the stages from a clean clone: synthesis, placement,
 the tree and the global route before repair gave R11's figures exactly, so the flow repeats
-from committed files at 8 threads. A full run takes longer than a working session here:
-placement 67 minutes, the tree 18, the global-route stage 65, and the route stage and the
-post-route repair about two hours each.
+from committed files at 8 threads. Run F2 did so again for the merger mapped apart: from a
+clean clone of dacaeb1 its netlist and placement figures equal P12's. A full run takes longer
+than a working session here: placement about an hour, the tree 12 minutes, the global-route
+stage about 35, and the route stage and the post-route repair over two hours each.
 
 Closed since R7:
 
@@ -130,9 +132,17 @@ Closed since R7:
   leaf's parent net, so the leaves left on that net arrive earlier, and one round took P11's
   core_clk skew from 0.453 to 0.534 ns on the global route's estimate; three rounds on the same
   database gave 0.433 ns (3447d8f).
+- The route stage repairs setup after its slew repair, with the hold cells held. On P14's
+  global route the slew repair's wire buffers had taken the merge loop's path to the table's
+  tail pointer from -0.203 to -0.806 ns, and the repair brings the estimate to 0.000 ns with
+  hold unchanged (trial on P14's database, d894c55).
 - CI passed on a clean clone of commit e493b3e with an empty HOME in 56.0 minutes (05:48 to
-  06:44), beside two 8-thread runs, and on 9319d8f in 55.7 minutes. Later commits touch only the
-  README, the records in runs/, the plan and signoff/pending.
+  06:44), beside two 8-thread runs, and on 9319d8f in 55.7 minutes. Since then the RTL, the
+  tests, the Makefile and the sign-off configuration are unchanged, and the flow changed in
+  synthesis, the global-route stage and the route stage. CI's flow half (`make test-flow` at 4
+  threads: synthesis, global placement, its checks, the early sign-off run and both floorplan
+  checks) passed on a clean clone of db9618e with an empty HOME in 45.6 minutes, beside other
+  runs. Its source half was not run again.
 
 Open:
 
@@ -172,10 +182,21 @@ Open:
   the ingress tick registers on the same balanced leaves, and the earliest (3.99 ns) are queue
   buffer words behind their clock gates.
 - The layer item is not met: met4 carries 5 to 10% of the wire.
-- With the current RTL the tree builder made a later tree than for c9639ee: core_clk's insertion
-  delay at ss after the tree was 4.726 to 5.312 ns with 0.586 ns of skew, against 4.130 to 4.474
-  ns and 0.344 ns (P10 against F1), and the global-route stage's skew step then delayed 1,033
-  leaves.
+- With 665dc03 and the full mapping the tree builder made a later tree than for c9639ee:
+  core_clk's insertion delay at ss after the tree was 4.726 to 5.312 ns with 0.586 ns of skew,
+  against 4.130 to 4.474 ns and 0.344 ns (P10 against F1). With the merger mapped apart it was
+  4.506 to 4.935 ns, 0.430 ns (P12).
+- Detailed routing is the longest step of the flow. The route stage's detailed route of P14
+  (global-route stage of 3447d8f) had 105,799 violations after its first iteration and was
+  stopped unconverged when the work landed; P11's (flow b2c7a91, with P14 and other runs
+  beside it) was stopped at 4,419 after ten iterations. Each early iteration takes 16 to 20
+  minutes at 8 threads. With the post-route repair, which routes the block again, a full
+  `make signoff` from a clean checkout does not fit in one working session (stage times this
+  session: synthesis 4 minutes, placement 58 to 61, the tree 12, the global-route stage 32 to
+  37). The repair stage's full reroute, or its replacement by routing only the repair's
+  changes once that converges, is the next step.
+- The route stage of d894c55 (setup repaired after the slew repair) has been run on P14's
+  global route only up to the jumpers, not through detailed routing.
 - CI takes about 30 minutes against an aim of 20 (35.8 minutes at b45de0b beside an 8-thread
   run, 56.0 minutes at e493b3e beside two). Global placement takes most of it. With a
   timestamped log at 4 threads (P13) it took 37.3 minutes, of which the first timing-driven
