@@ -95,3 +95,32 @@ makes that repair after the slew repair, ahead of the jumpers. The stage script 
 that adds it, run on the same database up to the jumpers (trial T2, 4 threads), gave 0.000 ns,
 0 endpoints, after the repair (79 cells upsized, 18 buffers, 61 pin swaps, one clone) and hold
 unchanged.
+
+Detailed routing
+----------------
+
+P14's detailed route (route stage of 3447d8f, without the setup repair above) ran at 8 threads,
+with the global-route stages of F2 and trials beside it, and was stopped by hand in its
+eleventh iteration when the work landed. P11's route stage (flow b2c7a91, its own global
+route) ran from 08:43, reniced once P14 started, and was stopped after ten iterations, since its
+netlist was superseded. Violations after each iteration:
+
+.. code-block:: text
+
+   P11: 104901 70793 67142 21226 9942 7081 6206 5376 4880 4419
+   P14: 105799 73383 68847 21221 9310 6479 5610 5200 4842 4663
+   F1:  104849 71660 66847 21143 9450 5295 3336 2568 2292 1692   (c9639ee, earlier record)
+   J3:  104153 70406 66556 20348 8013 4567 3036 2574 1865 1309 ... 0 after 23 iterations
+
+The first four iterations took 16 to 20 minutes each, the later ones 5 to 9. From the sixth
+iteration on, P11 and P14 stay about twice as high as J3 and F1. Neither route has an extracted
+figure, and no sign-off ran this session.
+
+F2: the stages rebuilt from a clean clone
+-----------------------------------------
+
+F2 ran ``make synth place cts global-route`` at 8 threads in a clean clone of dacaeb1 (flow of
+3447d8f). Its netlist is identical to P12's (``cmp``), and its placement, tree and global-route
+reports equal P12's and P14's line for line except the run times (placement 3,658 s against
+3,459 s, global-route stage 28 minutes), so P14's global-route database, made by hand, is what
+make builds from the committed files.

@@ -563,16 +563,16 @@ not reach that figure.
      - 69,947
      - ``p10_p11_extend_flags.rst``
    * - P11
-     - 665dc03, synthesis against 9.0 ns (adopted in e493b3e)
-     - placement
-     - -0.061
-     - -0.430
-     - 184
-     - +0.072
-     - -
+     - 665dc03, synthesis against 9.0 ns (adopted in e493b3e); tree, global route and route stage of b2c7a91
+     - route stage, stopped by hand after ten iterations of detailed routing (4,419 violations)
+     - -0.061 placement; -0.564 global route at ss alone
+     - -0.430; -10.8
+     - 184 after placement
+     - +0.205 (ss alone), +0.093 (ff alone) at global route
+     - 0
      - -
      - 69,947
-     - ``p10_p11_extend_flags.rst``
+     - ``p10_p11_extend_flags.rst``, ``p12_merger_mapping.rst``
    * - P12
      - 665dc03, merger mapped apart in synthesis (adopted in f02a48c), flow b2c7a91
      - global route
@@ -597,10 +597,21 @@ not reach that figure.
      - ``p12_merger_mapping.rst``
    * - P14
      - 665dc03, P12's tree database, global-route stage of 3447d8f
-     - global route; route stage started
+     - route stage, stopped by hand after ten iterations of detailed routing (4,663 violations)
      - -0.060 at ss alone after the stage (P12: -1.030)
      - -0.108
      - -
+     - +0.327 (ss alone), +0.082 (ff alone) at global route
+     - 0
+     - -
+     - 72,202
+     - ``p14_route.rst``
+   * - F2
+     - 665dc03, clean clone of dacaeb1
+     - global route, equal to P12 and P14 in every figure
+     - 0.000 placement; -0.060 global route at ss alone
+     - 0; -0.108
+     - 138 after placement
      - +0.327 (ss alone), +0.082 (ff alone) at global route
      - 0
      - -

@@ -187,9 +187,10 @@ Open:
   against 4.130 to 4.474 ns and 0.344 ns (P10 against F1). With the merger mapped apart it was
   4.506 to 4.935 ns, 0.430 ns (P12).
 - Detailed routing is the longest step of the flow. The route stage's detailed route of P14
-  (global-route stage of 3447d8f) had 105,799 violations after its first iteration and was
-  stopped unconverged when the work landed; P11's (flow b2c7a91, with P14 and other runs
-  beside it) was stopped at 4,419 after ten iterations. Each early iteration takes 16 to 20
+  (global-route stage of 3447d8f) had 105,799 violations after its first iteration and 4,663
+  after its tenth, when it was stopped at landing; P11's (flow b2c7a91) was stopped at 4,419
+  after ten iterations. From the sixth iteration on both stay about twice as high as J3's, which
+  reached 0 after 23. Each early iteration takes 16 to 20
   minutes at 8 threads. With the post-route repair, which routes the block again, a full
   `make signoff` from a clean checkout does not fit in one working session (stage times this
   session: synthesis 4 minutes, placement 58 to 61, the tree 12, the global-route stage 32 to
