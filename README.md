@@ -193,7 +193,7 @@ Open:
   reached 0 after 23. Each early iteration takes 16 to 20
   minutes at 8 threads. With the post-route repair, which routes the block again, a full
   `make signoff` from a clean checkout does not fit in one working session (stage times of
-  P12, P14 and F2: synthesis 4 minutes, placement 58 to 61, the tree 12, the global-route stage 28 to
+  P11, P12, P14 and F2: synthesis 4 minutes, placement 58 to 61, the tree 12, the global-route stage 28 to
   37). The repair stage's full reroute, or its replacement by routing only the repair's
   changes once that converges, is the next step.
 - The route stage of d894c55 (setup repaired after the slew repair) has been run on P14's
