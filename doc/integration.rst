@@ -325,8 +325,8 @@ The three reset pins are asynchronous inputs. In functional mode the SDC bounds 
 maximum delay of 12.0 ns to the block's flops, without a hold check. ``scan_en`` and
 ``test_mode`` are constant in each mode and are not timed.
 
-Only R7 has timed these budgets on a routed database, at 12.5 ns. We read its sign-off timing
-tables for these notes. At ss in functional mode, 11 endpoints whose worst path starts at a port
+Only R7 has timed these budgets on a routed database, at 12.5 ns. These notes read its sign-off
+timing tables. At ss in functional mode, 11 endpoints whose worst path starts at a port
 miss setup, by up to 0.294 ns, all from ``buf_frag_valid[12]`` and ``buf_frag_valid[11]`` to the
 word counters of the lane selection. Every output and every hold path at a port met its budget,
 in both modes and at every corner. One port register was 16 ps outside its skew window (0.516 ns
@@ -371,8 +371,7 @@ strap pairs in the side bands and in the gaps between the macros, and the met5 s
 every SRAM and join its met4 ring.
 
 The specification allows a static drop of 3% per rail (54 mV at 1.8 V) with each SRAM taken as
-3 mW, and the drops of the block and the chip add. We take half of it, 1.5% (27 mV), for the
-block. The strap pitch of 136 um was sized by hand for about 26 mV along a strap fed at both
+3 mW, and the drops of the block and the chip add. The block takes half of it, 1.5% (27 mV). The strap pitch of 136 um was sized by hand for about 26 mV along a strap fed at both
 ends, so the chip's grid must join every strap at its west and east ends and keep its own drop
 to those ends within the other 1.5%. Note that met5 is the top metal of the kit, so the straps
 can only be joined at their ends.

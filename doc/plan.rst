@@ -71,7 +71,7 @@ precomputed terms in each of its 20 buckets to fit 12.0 ns, so both are far abov
 estimates. WINDOW_ENTRIES is 8, the allowed setting nearest the estimate (67,231 cells at 8,
 73,074 at 12 and 78,129 at 16).
 
-Wrappers keep every kit-specific cell behind a module of our own: ``drr_sram_512x32``,
+Wrappers keep every kit-specific cell behind a module of the project's own: ``drr_sram_512x32``,
 ``drr_sram_256x32``, ``drr_clock_gate``, ``drr_clock_divider``, ``drr_sync`` and
 ``drr_reset_sync``.
 
@@ -556,8 +556,8 @@ margin that these cases do not reach, and it stays a gap.
 ECO readiness
 -------------
 
-The 80 MHz layout must already be close to 12.0 ns. From the first placement we report, beside
-the slack at 12.5 ns, the number of endpoints that would fail at 12.0 ns, and we keep it small
+The 80 MHz layout must already be close to 12.0 ns. From the first placement the records give, beside
+the slack at 12.5 ns, the number of endpoints that would fail at 12.0 ns, which is to stay small
 enough for resizing and buffering of at most 2% of the instances.
 
 The post-route repair of the base revision repairs setup at ss with a margin of 0.17 ns on the

@@ -19,7 +19,7 @@ the candidate and range logic and the priority encoder (or4 chains of 1.2 ns eac
 cursor, the fetched marks and the credit counters: 15.4 ns against 11.7 ns required. The
 floorplan was not the cause, since the path stays inside one group.
 
-We took the fix into the RTL rather than the flow:
+The fix went into the RTL rather than the flow:
 
 - the select stage picks only the buffer, and a new stage fetches its entry, its distances and
   its fetched row, so the 4:1 row mux and the 12:1 entry mux leave the search;

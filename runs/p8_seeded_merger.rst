@@ -1,7 +1,7 @@
 P8: merge-loop registers seeded as a datapath
 =============================================
 
-We tried to shorten the merge loop's wires by placing its registers before global placement.
+P8 tried to shorten the merge loop's wires by placing its registers before global placement.
 The window registers (start, end, mask) and the table's start, end, end + 1 and mask registers,
 1,288 flops of the frozen RTL (b5c0ece), were set out in 44 strips of 18.4 um, one per slot bit,
 in the channel below the gap between the north row's two index SRAMs, and held FIRM during
@@ -38,7 +38,7 @@ near the FIFO in the north band, now reaches them across the row. At placement t
 never wire-bound in R7. It lost its margin later, to the clock tree (a gated launch branch 0.5 ns
 late, 1.65 ns of skew at ss) and to routing.
 
-We therefore dropped the seeding. The window registers stay where the placer puts them, beside
+The seeding was therefore dropped. The window registers stay where the placer puts them, beside
 the decode, and the loop is shortened in its logic (the merge-loop restructure) and in the tree.
 Not checked: a seed of the table alone with the window registers free, and any stage after
 placement.

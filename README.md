@@ -269,7 +269,7 @@ within the specification catches it:
   argument does not depend on the table size, but the proof covers 2 entries and the design
   has 8.
 
-We ran the checks on this commit's RTL, one at a time:
+The checks were run on this commit's RTL, one at a time:
 
 | check | engine | result | time |
 |---|---|---|---|
