@@ -21,38 +21,6 @@ if {![grt::have_routes]} {
 source flow/route_layers.tcl
 source flow/antenna_buffers.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
-# WEST MOUTHS OF THE CHANNEL
-# Where the west band meets the channel, beside the corners of the west queue SRAMs, the
-# fragment ports' pins (about one every 1.7 um of edge), their registers, hold cells and clock
-# gates and the crossbar's lane muxes share a strip that the placer fills to 90 to 100% within
-# 50 um of the edge, and the band's north-south wires pass through it. The router could not
-# clear it: after D1's sixth iteration (P14's global route, route stage of d894c55) 4,089 of the
-# 5,941 violations lay in 230 x 120 um at the south-west mouth and 250 at the north-west one,
-# unchanged since the fourth, while the rest of the block fell from 4,593 to 1,602. Every cell
-# in the two mouths gets a site of room on each side at the stage's legalizations (up to 56 um
-# of displacement on F2's global route). Less global-route room there instead overflowed
-# (trial G2: 204 edges over with met1 0.5 and met2 0.4 in the mouths).
-set mouths {{10 540 260 740} {10 1260 260 1420}}
-set mouth_cells {}
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} continue
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  foreach mouth $mouths {
-    lassign $mouth x1 y1 x2 y2
-    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
-      lappend mouth_cells [sta::find_instance [$inst getName]]
-      break
-    }
-  }
-}
-set_placement_padding -instances $mouth_cells -left 1 -right 1
-puts "route: [llength $mouth_cells] cells in the west mouths padded by a site on each side"
-
 foreach round {1 2} {
   set sinks [antenna_sinks 10]
   estimate_parasitics -placement
