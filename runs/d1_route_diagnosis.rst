@@ -60,13 +60,52 @@ Read on D1's database before detailed routing:
 The stalled markers are met1 and met2 shorts (1,869 and 1,362 of the 4,089) between these
 buffered nets, in the same bins from iteration 3 to 5.
 
-Consequence
------------
+Consequence: D2, padding in the mouths
+--------------------------------------
 
 Lowering the global router's room in the mouths overflowed (G2, in ``g1_channel_adjustments.rst``),
-since they are full at global route already. The route stage now gives every cell in the two
-mouths (x 10 to 260 um, y 540 to 740 um and 1260 to 1420 um; 3,044 cells on F2's global route) a
-site of padding on each side for its legalizations, which moved them by up to 55.5 um (total
-12,150 um) in a trial of the legalization alone on F2's global-route database. Run D2 routes
-with it. A fix at placement (spreading the port logic along the whole west edge) would need a
-new placement and is not tried here.
+since they are full at global route already. Commit 19bb239 therefore gave every cell in the
+two mouths (x 10 to 260 um, y 540 to 740 um and 1260 to 1420 um; 3,044 cells) a site of padding
+on each side at the route stage's legalizations; a trial of the legalization alone on F2's
+global-route database moved them by up to 55.5 um (12,150 um in all). D2 ran the route stage of
+19bb239 with make on F2's global-route database, 8 threads beside F2 (the route stage's setup
+estimate after its repair: -0.023 ns, 5 endpoints; F2: 0.000 ns):
+
+.. code-block:: text
+
+   F2: 105329 72322 67368 21280 9085 5941 4839 4277 3981 3864 3596 2853   (violations after each iteration)
+   D2: 105298 72874 67686 21156 9479 6481 5742                             (stopped by hand)
+
+D2 stood above F2 from the fifth iteration on, so the padding did not clear the stall; it was
+stopped after its seventh iteration and taken out again (commit 0e4bb9a). Its router wrote no
+report per iteration, so where its violations lay is not known. F2's tenth to twelfth
+iterations took 14, 19 and 31 minutes, with 1.1 to 1.4 threads busy on average: the mouth's
+workers.
+
+D3 ran the same route stage by hand (a variant of ``flow/route.tcl`` of 19bb239, see
+``runs/trials/d3_route.sh``, with the mouths widened to x 10 to 300 um, y 500 to 780 and 1220 to 1460 um, 4,803 cells, and
+two sites of padding on each side; 5 threads, below the others' priority) with a report after
+every iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after iteration (index) 4
+     - violations
+     - south-west mouth (x below 230 um, y 580 to 700 um)
+     - north-west mouth
+     - elsewhere (outside the widened mouths)
+   * - D1 (no padding)
+     - 9,085
+     - 4,219
+     - 273
+     - 4,232
+   * - D3 (two sites, widened)
+     - 10,449
+     - 5,348
+     - 219
+     - 4,458
+
+More padding put more violations into the south-west mouth, not fewer. D3 was stopped after
+that iteration. Padding in the route stage is not the remedy; the mouth's cells have to stay
+out of it from placement on (trial P15).
