@@ -37,7 +37,9 @@ proc skew_range {leaves} {
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-proc repair_clock_skew {clock corner skew_window} {
+# With bypass 0 no leaf is bypassed and only delays go in (the global-route stage, see
+# balance_routed_clocks).
+proc repair_clock_skew {clock corner skew_window {bypass 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set leaves [skew_leaves $clock $corner]
@@ -56,7 +58,7 @@ proc repair_clock_skew {clock corner skew_window} {
   dict for {net range} $leaves {
     lassign $range early late pins
     set driver NULL
-    if {$early > $bulk + 0.1 * $skew_window} {
+    if {$bypass && $early > $bulk + 0.1 * $skew_window} {
       foreach iterm [[sta::sta_to_db_net [get_nets $net]] getITerms] {
         if {[$iterm isOutputSignal]} {
           set driver [$iterm getInst]
@@ -139,8 +141,11 @@ proc clock_skew_name {block} {
 # their nets are routed again (as flow/route_changes.tcl does on a routed block), and the next
 # round reads a fresh estimate. A delay unloads its leaf's parent net, and the leaves left on
 # that net then arrive earlier (by up to 0.11 ns on P11's global route, which took the skew
-# from 0.453 to 0.534 ns in one round), so each clock gets up to three rounds. Returns the
-# bypasses and delays of each clock.
+# from 0.453 to 0.534 ns in one round), so each clock gets up to three rounds. Here no leaf is
+# bypassed: on P15's global route a bypass on axi_clk (an odb edit that destroys the balancing
+# buffer and its net) raised that clock's skew from 0.431 to 0.535 ns, and the resizer's next
+# command then stopped the stage with EST-0104 (inconsistent parasitics state). Returns the
+# bypasses (none) and delays of each clock.
 proc balance_routed_clocks {clocks corner skew_window congestion_report} {
   set block [ord::get_db_block]
   set step [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -151,7 +156,7 @@ proc balance_routed_clocks {clocks corner skew_window congestion_report} {
     for {set round 1} {$round <= 3} {incr round} {
       estimate_parasitics -global_routing
       set before [layout_snapshot]
-      lassign [repair_clock_skew $clock $corner $skew_window] round_bypassed round_delayed
+      lassign [repair_clock_skew $clock $corner $skew_window 0] round_bypassed round_delayed
       incr bypassed $round_bypassed
       incr delayed $round_delayed
       lassign [layout_changes $before] changed nets
