@@ -608,12 +608,78 @@ not reach that figure.
      - ``p14_route.rst``
    * - F2
      - 665dc03, clean clone of dacaeb1
-     - global route, equal to P12 and P14 in every figure
-     - 0.000 placement; -0.060 global route at ss alone
+     - global route, equal to P12 and P14 in every figure; then main's route stage (1b80998): detailed routing, 1,240 violations after 15 iterations when the records were written, still running
+     - 0.000 placement; -0.060 global route at ss alone; 0.000 route stage's estimate before detailed routing
      - 0; -0.108
      - 138 after placement
      - +0.327 (ss alone), +0.082 (ff alone) at global route
      - 0
+     - 1,240 (running)
+     - 72,202
+     - ``p14_route.rst``, ``d1_route_diagnosis.rst``
+   * - D1
+     - 665dc03, F2's global route, route stage of 1b80998 with a violation report per iteration, 6 threads
+     - detailed routing, equal to F2's; stopped by hand after six iterations (5,941, of them 4,089 in the south-west mouth)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 5,941
+     - 72,202
+     - ``d1_route_diagnosis.rst``
+   * - G1, G2
+     - 665dc03, P14's global route, region adjustments in the channel (G1) and the west mouths (G2), fresh global route, 1 thread
+     - global route; rejected (overflow 193 and 204)
+     - -8.617 (G1), estimate
+     - -
+     - -
+     - -
+     - 193, 204
      - -
      - 72,202
-     - ``p14_route.rst``
+     - ``g1_channel_adjustments.rst``
+   * - X1
+     - 665dc03, a 200 um window of D1's database before detailed routing
+     - detailed routing of the piece and of a sizing change (159 cells), 1 thread
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``x1_route_piece.rst``
+   * - D2
+     - 665dc03, F2's global route, route stage of 19bb239 (a site of padding in the west mouths)
+     - detailed routing, stopped by hand after seven iterations (5,742; F2 4,839)
+     - -0.023 route stage's estimate
+     - -0.092
+     - -
+     - -
+     - 0
+     - 5,742
+     - 72,202
+     - ``d1_route_diagnosis.rst``
+   * - D3
+     - 665dc03, F2's global route, route stage of 19bb239 with two sites and wider mouths, report per iteration, 5 threads
+     - detailed routing, stopped by hand after five iterations (10,449; 5,348 in the south-west mouth)
+     - -0.035 route stage's estimate
+     - -0.053
+     - -
+     - -
+     - 0
+     - 10,449
+     - 72,202
+     - ``d1_route_diagnosis.rst``
+   * - P15
+     - 665dc03, F2's floorplan, soft blockages over the west mouths at placement (0261015, then global-route stage of 55baec8)
+     - global route; detailed routing started
+     - -0.054 placement
+     - -0.054
+     - 111 after placement
+     - +0.278 (ss alone), +0.075 (ff alone) at global route
+     - 0
+     - -
+     - 72,202
+     - ``p15_mouth_blockages.rst``

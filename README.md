@@ -20,8 +20,10 @@ database without post-route repair. M6 repaired that database on extracted wires
 again (flow figures only; its sign-off S2 was cut off with its machine). The current RTL
 (665dc03) writes a merging entry's end one cycle after its hit; it has been placed (P10, P11)
 and routed globally (P10). Since f02a48c synthesis maps the merger apart, and that netlist has
-been placed and routed globally (P12, P14); its detailed route had not converged when the work
-landed. R7 was the last sign-off of the frozen RTL (b5c0ece).
+been placed and routed globally (P12, P14, F2). F2's detailed route with main's route stage
+(flow of 1b80998) had not ended when the work landed (1,240 violations after 15 iterations at 18:20, still running); its violations stall in
+the channel's south-west mouth (D1), and P15 keeps global placement out of that mouth. R7 was
+the last sign-off of the frozen RTL (b5c0ece).
 
 | target | specification | base revision, 12.5 ns | ECO revision, 12.0 ns |
 |---|---|---|---|
@@ -37,7 +39,7 @@ landed. R7 was the last sign-off of the frozen RTL (b5c0ece).
 | size | 74,000 cells (locked ceiling) | 72,202 cells in synthesis at WINDOW_ENTRIES 8 (P12, RTL 665dc03, synthesis of f02a48c); 69,947 before the merger was mapped apart (P10, P11); 68,034 for c9639ee (F1) | not started |
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (sign-off mutants check, CI on 9319d8f) | same RTL |
 | line and branch coverage | 90% | 100% of lines, 99.4% of branches (CI on 9319d8f) | same RTL |
-| routing | no overflow, no violation | S1 (route J3, b385d20): 0 violations after 23 iterations, DRC and LVS pass at sign-off. Global route 0 overflow (R10, R11, J2) | not started |
+| routing | no overflow, no violation | S1 (route J3, b385d20): 0 violations after 23 iterations, DRC and LVS pass at sign-off. Global route 0 overflow (R10, R11, J2). RTL 665dc03 with the merger mapped apart: F2's detailed route (route stage of 1b80998) had 1,240 violations after 15 iterations at 18:20, still running; P15 (soft blockages over the west mouths): global route 0 overflow | not started |
 | antennas | no violation | 520 nets (S1, larger gates and jumpers in the route stage). R13 without them: 1,453; R7: 540 | not started |
 | slew and capacitance | Liberty's and 0.75 ns | 1,167 pins over in slew at ss, 110 at tt, 32 at ff; 6 over capacitance, worst 98.35 fF on an index SRAM's dout0 (S1, no post-route repair). R7: 7,182 and 12 | not started |
 | static IR drop | 3% per rail, each SRAM at 3 mW | 0.58% (10.4 mV, S1). R7: 0.52% | not started |
@@ -132,6 +134,10 @@ Closed since R7:
   leaf's parent net, so the leaves left on that net arrive earlier, and one round took P11's
   core_clk skew from 0.453 to 0.534 ns on the global route's estimate; three rounds on the same
   database gave 0.433 ns (3447d8f).
+- The global-route stage's skew step adds delays only (55baec8). A bypass of a balancing buffer,
+  made by odb edits, stopped P15's stage with EST-0104 in the resizer's next command and had
+  raised axi_clk's skew from 0.431 to 0.535 ns; on P14's and F2's global routes the step made no
+  bypass, so their databases are unchanged by it.
 - The route stage repairs setup after its slew repair, with the hold cells held. On P14's
   global route the slew repair's wire buffers had taken the merge loop's path to the table's
   tail pointer from -0.203 to -0.806 ns, and the repair brings the estimate to 0.000 ns with
@@ -186,18 +192,27 @@ Open:
   core_clk's insertion delay at ss after the tree was 4.726 to 5.312 ns with 0.586 ns of skew,
   against 4.130 to 4.474 ns and 0.344 ns (P10 against F1). With the merger mapped apart it was
   4.506 to 4.935 ns, 0.430 ns (P12).
-- Detailed routing is the longest step of the flow. The route stage's detailed route of P14
-  (global-route stage of 3447d8f) had 105,799 violations after its first iteration and 4,663
-  after its tenth, when it was stopped at landing; P11's (flow b2c7a91) was stopped at 4,419
-  after ten iterations. From the sixth iteration on both stay about twice as high as J3's, which
-  reached 0 after 23. Each early iteration takes 16 to 20
-  minutes at 8 threads. With the post-route repair, which routes the block again, a full
-  `make signoff` from a clean checkout does not fit in one working session (stage times of
-  P11, P12, P14 and F2: synthesis 4 minutes, placement 58 to 61, the tree 12, the global-route stage 28 to
-  37). The repair stage's full reroute, or its replacement by routing only the repair's
-  changes once that converges, is the next step.
-- The route stage of d894c55 (setup repaired after the slew repair) has been run on P14's
-  global route only up to the jumpers, not through detailed routing.
+- Detailed routing of the merger-mapped netlist does not converge in a working session, and the
+  cause is found: it stalls in the channel's south-west mouth, beside the top-left corner of the
+  south-west queue SRAM, where the fragment ports' pins (one every 1.65 um of edge), their
+  registers, hold cells, antenna gates and clock buffers, the crossbar's lane muxes and the west
+  band's north-south wires meet. After the sixth iteration 4,089 of 5,941 violations lay in that
+  230 x 120 um, unchanged since the fourth, while the rest of the block fell like J3's (D1, a
+  copy of F2's route with a report after every iteration). F2 routed main's route stage on
+  P14's global route: 105,329 violations after the first iteration, 4,839 after the seventh and 1,240 after the fifteenth, when these records were written, the mouth's iterations taking 14 to 31 minutes each on about one thread. Padding the mouth's cells in the route stage made it worse (D2:
+  5,742 against F2's 4,839 after the seventh iteration; D3, with two sites: 5,348 against 4,219
+  in the mouth after the fifth), and lowering the global router's room there overflowed (G2). P15
+  keeps global placement out of both west mouths with soft blockages: placement leaves the mouths empty, and the global-route stage met setup at ss alone with hold +0.278 ns at ss and +0.075 ns at ff, 0 overflow and 3% less wire than F2; its detailed route started as these records were written. Each early
+  iteration takes 8 to 14 minutes at 8 threads, the mouth's late ones up to 31 minutes on one
+  thread. With the post-route repair, which routes the block again, a full `make signoff` from
+  a clean checkout does not fit in one working session (stage times of P11, P12, P14, F2 and P15:
+  synthesis 4 minutes, placement 30 to 61 by the machine's load, the tree 4 to 12, the
+  global-route stage 28 to 37). Routing only the repair's changes (trial script R1) waits for a
+  routed database of this netlist.
+- A routed piece of the block (a 200 um window of D1's database, X1) routed a sizing change of
+  159 cells in four iterations; a net with a fixed wire, which the router's source suggested
+  would keep later iterations from ripping up every net, changed nothing. Why the whole block's
+  routes of a change stalled on J3's database (M4, E4) is still open.
 - CI takes about 30 minutes against an aim of 20 (35.8 minutes at b45de0b beside an 8-thread
   run, 56.0 minutes at e493b3e beside two). Global placement takes most of it. With a
   timestamped log at 4 threads (P13) it took 37.3 minutes, of which the first timing-driven
