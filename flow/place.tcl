@@ -10,6 +10,17 @@ repair_design -pre_placement
 # Outside the macros the core is sparse, so a density of 0.5 spreads cells enough for routing
 # without pulling the port registers far from their pins.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# THE CHANNEL'S WEST MOUTHS
+# Without blockages the placer fills the channel's two west mouths, beside the top-left corners
+# of the south-west and north-west queue SRAMs, with crossbar lane logic, and detailed routing
+# stalls there: after the sixth iteration of run D1, 4,089 of 5,941 violations lay in the
+# south-west mouth. Soft blockages keep global placement out of both; the legalizer and the
+# resizer may still use them. In run P15 the mouths' columns from x 50 to 225 um held 0 to 3%
+# cell area, and the south-west mouth had 24 violations after the third iteration against D1's
+# 1,598 (runs/p15_mouth_blockages.rst).
+create_blockage -region {40 560 260 720} -soft
+create_blockage -region {40 1270 260 1410} -soft
 global_placement -timing_driven -routability_driven -density 0.5
 
 # SRAM READ CAPTURE
