@@ -110,15 +110,17 @@ More padding put more violations into the south-west mouth, not fewer. D3 was st
 that iteration. Padding in the route stage is not the remedy; the mouth's cells have to stay
 out of it from placement on (trial P15).
 
-F2's route to the end of the session
-------------------------------------
+F2's route until the machine's shutdown
+---------------------------------------
 
 F2's detailed route (route stage of 1b80998, 8 threads, F2's global route) went on beside the
 trials; its mouth iterations ran on one thread:
 
 .. code-block:: text
 
-   violations: 105329 72322 67368 21280 9085 5941 4839 4277 3981 3864 3596 2853 1760 1682 1240
-   minutes:    13 10 9 13 5 5 5 4 9 14 19 31 21 26 24
+   violations: 105329 72322 67368 21280 9085 5941 4839 4277 3981 3864 3596 2853 1760 1682 1240 985
+   minutes:    13 10 9 13 5 5 5 4 9 14 19 31 21 26 24 about 30
 
-It was still running after the fifteenth iteration when these records were written.
+It reached 985 violations after the sixteenth iteration, about four hours after it began, and
+was ended in the seventeenth by the shutdown of the machine. The machine was replaced and F2's
+databases were lost with it, so no routed database of this netlist without the blockages exists.

@@ -74,4 +74,41 @@ Detailed routing
 P15's global-route database then went through the route stage of main (the same as F2's) with
 a report after every iteration (``runs/trials/d1_route.sh``, 8 threads, beside F2's route):
 
-It had started when these records were written.
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - F2 (no blockage), whole block
+     - P15, whole block
+     - D1 (F2's route), south-west mouth (x below 230 um, y 580 to 700 um)
+     - P15, south-west mouth
+     - D1, north-west mouth (x below 240 um, y 1260 to 1400 um)
+     - P15, north-west mouth
+   * - first
+     - 105,329
+     - 101,411
+     - -
+     - -
+     - -
+     - -
+   * - second
+     - 72,322
+     - 70,248
+     - -
+     - -
+     - -
+     - -
+   * - third
+     - 67,368
+     - 67,910
+     - 1,598
+     - 24
+     - 342
+     - 50
+
+The mouths' counts are the markers of the router's report after the third iteration that lie in
+each window. P15's route was ended after its third iteration by the shutdown of the machine,
+which was then replaced, and its databases were lost with it; so were F2's (985 violations after
+the sixteenth iteration, run F2). The blockages went into the placement stage (flow/place.tcl,
+644eb32) on the strength of the third iteration, and run F3 rebuilds every stage with them from a
+clean clone.

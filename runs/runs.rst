@@ -608,13 +608,13 @@ not reach that figure.
      - ``p14_route.rst``
    * - F2
      - 665dc03, clean clone of dacaeb1
-     - global route, equal to P12 and P14 in every figure; then main's route stage (1b80998): detailed routing, 1,240 violations after 15 iterations when the records were written, still running
+     - global route, equal to P12 and P14 in every figure; then main's route stage (1b80998): detailed routing, 985 violations after 16 iterations, ended by the machine's shutdown (databases lost)
      - 0.000 placement; -0.060 global route at ss alone; 0.000 route stage's estimate before detailed routing
      - 0; -0.108
      - 138 after placement
      - +0.327 (ss alone), +0.082 (ff alone) at global route
      - 0
-     - 1,240 (running)
+     - 985 (ended unfinished)
      - 72,202
      - ``p14_route.rst``, ``d1_route_diagnosis.rst``
    * - D1
@@ -674,7 +674,7 @@ not reach that figure.
      - ``d1_route_diagnosis.rst``
    * - P15
      - 665dc03, F2's floorplan, soft blockages over the west mouths at placement (0261015, then global-route stage of 55baec8)
-     - global route; detailed routing started
+     - global route; detailed routing (route stage of 1b80998) ended after three iterations by the machine's shutdown (67,910; south-west mouth 24, D1 1,598)
      - -0.054 placement
      - -0.054
      - 111 after placement

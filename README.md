@@ -20,9 +20,10 @@ database without post-route repair. M6 repaired that database on extracted wires
 again (flow figures only; its sign-off S2 was cut off with its machine). The current RTL
 (665dc03) writes a merging entry's end one cycle after its hit; it has been placed (P10, P11)
 and routed globally (P10). Since f02a48c synthesis maps the merger apart, and that netlist has
-been placed and routed globally (P12, P14, F2). F2's detailed route with main's route stage
-(flow of 1b80998) had not ended when the work landed (1,240 violations after 15 iterations at 18:20, still running); its violations stall in
-the channel's south-west mouth (D1), and P15 keeps global placement out of that mouth. R7 was
+been placed and routed globally (P12, P14, F2). F2's detailed route with the route stage of
+1b80998 reached 985 violations after 16 iterations and was then ended, unfinished, by the
+machine's shutdown; its violations stall in the channel's south-west mouth (D1). P15 keeps
+global placement out of that mouth, and since 644eb32 the placement stage does so too (run F3). R7 was
 the last sign-off of the frozen RTL (b5c0ece).
 
 | target | specification | base revision, 12.5 ns | ECO revision, 12.0 ns |
@@ -39,7 +40,7 @@ the last sign-off of the frozen RTL (b5c0ece).
 | size | 74,000 cells (locked ceiling) | 72,202 cells in synthesis at WINDOW_ENTRIES 8 (P12, RTL 665dc03, synthesis of f02a48c); 69,947 before the merger was mapped apart (P10, P11); 68,034 for c9639ee (F1) | not started |
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (sign-off mutants check, CI on 9319d8f) | same RTL |
 | line and branch coverage | 90% | 100% of lines, 99.4% of branches (CI on 9319d8f) | same RTL |
-| routing | no overflow, no violation | S1 (route J3, b385d20): 0 violations after 23 iterations, DRC and LVS pass at sign-off. Global route 0 overflow (R10, R11, J2). RTL 665dc03 with the merger mapped apart: F2's detailed route (route stage of 1b80998) had 1,240 violations after 15 iterations at 18:20, still running; P15 (soft blockages over the west mouths): global route 0 overflow | not started |
+| routing | no overflow, no violation | S1 (route J3, b385d20): 0 violations after 23 iterations, DRC and LVS pass at sign-off. Global route 0 overflow (R10, R11, J2). RTL 665dc03 with the merger mapped apart: F2's detailed route (route stage of 1b80998): 985 violations after 16 iterations, ended unfinished by the machine's shutdown; P15 (soft blockages over the west mouths): global route 0 overflow, 67,910 violations after the third iteration with 24 in the south-west mouth (D1: 1,598), ended likewise | not started |
 | antennas | no violation | 520 nets (S1, larger gates and jumpers in the route stage). R13 without them: 1,453; R7: 540 | not started |
 | slew and capacitance | Liberty's and 0.75 ns | 1,167 pins over in slew at ss, 110 at tt, 32 at ff; 6 over capacitance, worst 98.35 fF on an index SRAM's dout0 (S1, no post-route repair). R7: 7,182 and 12 | not started |
 | static IR drop | 3% per rail, each SRAM at 3 mW | 0.58% (10.4 mV, S1). R7: 0.52% | not started |
@@ -199,10 +200,14 @@ Open:
   band's north-south wires meet. After the sixth iteration 4,089 of 5,941 violations lay in that
   230 x 120 um, unchanged since the fourth, while the rest of the block fell like J3's (D1, a
   copy of F2's route with a report after every iteration). F2 routed main's route stage on
-  P14's global route: 105,329 violations after the first iteration, 4,839 after the seventh and 1,240 after the fifteenth, when these records were written, the mouth's iterations taking 14 to 31 minutes each on about one thread. Padding the mouth's cells in the route stage made it worse (D2:
+  P14's global route: 105,329 violations after the first iteration, 4,839 after the seventh and
+  985 after the sixteenth, the mouth's iterations taking 14 to 31 minutes each on about one
+  thread, until the machine's shutdown ended it and its databases were lost. Padding the mouth's cells in the route stage made it worse (D2:
   5,742 against F2's 4,839 after the seventh iteration; D3, with two sites: 5,348 against 4,219
   in the mouth after the fifth), and lowering the global router's room there overflowed (G2). P15
-  keeps global placement out of both west mouths with soft blockages: placement leaves the mouths empty, and the global-route stage met setup at ss alone with hold +0.278 ns at ss and +0.075 ns at ff, 0 overflow and 3% less wire than F2; its detailed route started as these records were written. Each early
+  keeps global placement out of both west mouths with soft blockages: placement leaves the mouths empty, and the global-route stage met setup at ss alone with hold +0.278 ns at ss and +0.075 ns at ff, 0 overflow and 3% less wire than F2; its detailed route had 24 violations in the south-west mouth after the third iteration
+  against D1's 1,598, before the same shutdown ended it. The blockages are in the placement
+  stage since 644eb32. Each early
   iteration takes 8 to 14 minutes at 8 threads, the mouth's late ones up to 31 minutes on one
   thread. With the post-route repair, which routes the block again, a full `make signoff` from
   a clean checkout does not fit in one working session (stage times of P11, P12, P14, F2 and P15:
