@@ -57,7 +57,11 @@ report_stage global_route_skew
 # The routed estimate cost 0.8 ns of setup against the placement estimate (run R7), so slew,
 # capacitance and setup are repaired on it, and the cells that moved are routed again. The
 # margins cover the extracted wires, which load the nets more than this estimate.
+# scan_en is free during the repair, as at placement: the resizer leaves a net under a constant
+# case alone (trial T1).
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt

@@ -54,12 +54,29 @@ if {$corner eq $slow_corner} {
   # The clock's skew comes first, so that the data repairs see the clock that is routed. On
   # J3's database the flow's extraction gave 0.713 ns at ss, and the step took it to 0.454 ns
   # on its own estimate, with 9 bypasses and 252 delays at a window of 0.45 ns (trial M3).
+  # A clkbuf_2 delays a leaf by about 0.13 ns at ss, and a delay unloads its leaf's parent net,
+  # so that the leaves left on it arrive earlier. On F3's routed database one round took
+  # core_clk from 3.969 to 4.666 ns to 4.100 to 4.666 ns (456 delays), short of the window, so
+  # the step takes up to three rounds. Later rounds bypass nothing, since insert_buffer refuses
+  # the parasitics that a bypass's odb edits leave (EST-0104), and run only when the first
+  # bypassed nothing.
   source flow/clock_skew.tcl
   lassign [repair_clock_skew core_clk $corner 0.46] bypassed delayed
+  for {set round 2} {$round <= 3 && $bypassed == 0} {incr round} {
+    lassign [repair_clock_skew core_clk $corner 0.46 0] round_bypassed round_delayed
+    if {$round_delayed == 0} break
+    incr delayed $round_delayed
+  }
   set report [open $report_dir/repair_$corner.txt a]
   puts $report "core_clk leaves: $bypassed balancing buffers bypassed, $delayed delayed"
   close $report
+  # The resizer leaves a net under a constant case alone, so scan_en is free during the repair,
+  # as at placement. On S4's final database with sign-off's parasitics at ss, repair_design
+  # with scan_en held found 254 slew violations and left 699 pins over, and with it free found
+  # 142 more, on the scan-enable network's clock-gate and flop SCE pins, and left 116 (trial T1).
+  unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 0.17
 }
 repair_timing -hold -hold_margin 0.02

@@ -40,7 +40,11 @@ foreach round {1 2} {
 # globally again.
 estimate_parasitics -global_routing
 report_stage route_antenna_gates
+# scan_en is free during the repair, as at placement: the resizer leaves a net under a constant
+# case alone (trial T1).
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_route_repair.rpt
