@@ -683,3 +683,58 @@ not reach that figure.
      - -
      - 72,202
      - ``p15_mouth_blockages.rst``
+   * - F3
+     - 665dc03, clean clone of 644eb32 (west mouths blocked at placement), empty build folder, 8 threads
+     - every stage through the post-route repair and the finish; 0 violations after 23 iterations (route stage) and 22 (the repair's fresh route)
+     - -0.054 placement; 0.000 route stage's estimate; -0.041 flow's extraction after the repair
+     - -0.054; -0.085
+     - 111 after placement
+     - +0.075 (ff alone) at global route; +0.285 at ss after the repair
+     - 0
+     - 0
+     - 72,202
+     - ``f3_full_flow.rst``
+   * - S3
+     - 665dc03, F3's routed database without post-route repair, sign-off at 644eb32
+     - sign-off: SIGNOFF FAIL (electrical: a pending row with nothing under it); open antenna 452, slack, clocks, record; clock check 0.697 ns
+     - -0.383 (74 endpoints)
+     - -7.5
+     - 555 on sign-off's parasitics, 2,985 instances on their paths
+     - +0.036
+     - 0
+     - 0
+     - 72,194
+     - ``s3_signoff_f3.rst``
+   * - S4
+     - 665dc03, F3's database after make repair and make final, sign-off at 644eb32
+     - sign-off: SIGNOFF OPEN (25 passed; open antenna 385, slack, clocks, electrical, record); clock check 0.586 ns
+     - -0.157 (9 endpoints)
+     - -0.70
+     - 344 on sign-off's parasitics, 2,446 instances on their paths (budget 1,891)
+     - +0.023
+     - 0
+     - 0
+     - 72,194
+     - ``s4_signoff_f3_repair.rst``
+   * - T1
+     - 665dc03, S4's final database and sign-off's ss SPEF
+     - repair_design with scan_en held, then free (no routing): 943 pins over slew, 699 after the first, 116 after the second
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``s4_signoff_f3_repair.rst``
+   * - R2
+     - 665dc03, F3's routed database, make repair with the skew step in up to three rounds (repair.tcl of c395ec6 without the scan_en change)
+     - post-route repair: core_clk 0.697 to 0.461 ns on the step's estimate (one round: 0.566)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``f3_full_flow.rst``

@@ -9,60 +9,60 @@ returned fragments with a header, the departure time and a CRC-32 onto four 32-b
 implemented flat in sky130hd at 80 MHz (12.5 ns); the next stepping reaches 83.3 MHz (12.0 ns) by
 timing ECO on the routed database.
 
-![routed layout, signal wiring on met1 to met4 (run S1)](runs/layout.png)
+![routed layout, signal wiring on met1 to met4 (run S4, F3 at 644eb32)](runs/layout.png)
 
 ## Targets and results
 
-Figures name their run (records in `runs/`) and the commit of the RTL they come from. Timing is
-sign-off's, on extracted parasitics with 5% derates, where the run reached sign-off; otherwise
-the stage is named. S1 is the last sign-off (RTL c9639ee, SIGNOFF FAIL): it reads J3's routed
-database without post-route repair. M6 repaired that database on extracted wires and routed it
-again (flow figures only; its sign-off S2 was cut off with its machine). The current RTL
-(665dc03) writes a merging entry's end one cycle after its hit; it has been placed (P10, P11)
-and routed globally (P10). Since f02a48c synthesis maps the merger apart, and that netlist has
-been placed and routed globally (P12, P14, F2). F2's detailed route with the route stage of
-1b80998 reached 985 violations after 16 iterations and was then ended, unfinished, by the
-machine's shutdown; its violations stall in the channel's south-west mouth (D1). P15 keeps
-global placement out of that mouth, and since 644eb32 the placement stage does so too (run F3). R7 was
-the last sign-off of the frozen RTL (b5c0ece).
+Figures name their run (records in `runs/`) and the commit they come from. Timing is sign-off's,
+on extracted parasitics with 5% derates, where the run reached sign-off; otherwise the stage is
+named. S4 is the last sign-off (SIGNOFF OPEN, not signed off: nothing fails outside a row of
+`signoff/pending`). It reads run F3's database, which `make` built at 8 threads from an empty
+build folder in a clean clone of 644eb32 through synthesis, placement, the tree, global and
+detailed routing, the post-route repair and the finish (RTL 665dc03, the merger mapped apart,
+the channel's west mouths blocked at placement). S3 is the sign-off of the same route before the
+post-route repair. S1 (RTL c9639ee, J3's route) was the sign-off before, and R7 the last of the
+frozen RTL (b5c0ece). Since c395ec6 the flow frees scan_en during its slew repairs and the
+post-route repair's skew step takes up to three rounds; that flow has not been run end to end
+(trials T1 and R2 in `runs/f3_full_flow.rst` and `runs/s4_signoff_f3_repair.rst`).
 
 | target | specification | base revision, 12.5 ns | ECO revision, 12.0 ns |
 |---|---|---|---|
-| setup at ss | met | sign-off: -0.870 ns, 581 endpoints, TNS -218.5 ns, merge loop second cycle worst (S1: RTL c9639ee, route J3 at b385d20, no post-route repair). Flow's extraction after the post-route repair: -0.537 ns, 341 endpoints (M6, c9639ee). At placement with ideal clocks, RTL 665dc03 with the merger mapped apart: met, 0 endpoints, the loop +1.067 ns at 12.0 ns (P12, f02a48c); before: -0.061 ns, 13 endpoints, the loop -0.376 ns at 12.0 ns (P11, e493b3e); c9639ee: -0.039 ns (F1). Global route at ss alone after the global-route stage of 3447d8f, merger mapped apart: -0.060 ns, 2 endpoints (P14); the same stage before its fix: -1.030 ns, 68 endpoints (P12). Global route after repair, 665dc03 before the merger was mapped apart: -0.746 ns, 127 endpoints, worst in the loop (P10); c9639ee: -0.429 ns, 418 endpoints (F1). Before: -1.743 ns, 1,772 endpoints (R7, b5c0ece) | not started. S1 at 12.0 ns (`make eco-set`): -1.370 ns, 1,277 endpoints, 5,122 instances on their paths against a budget of 1,836 |
-| hold, every corner | 0.05 ns uncertainty | sign-off: +0.032 ns, met in every mode and corner (S1). R7: -0.704 ns at ss, 22 to 28 endpoints | not started |
-| core_clk skew | at most 0.50 ns at ss (plan) | clock check on S1's final database: 0.713 ns at ss (insertion delay 3.874 to 4.587 ns), fails. M6's final database: 0.534 ns, and axi_clk 0.530 ns, on the flow's extraction; the clock check fails. R13: 0.940 ns; R7: 1.65 ns. On the global route's estimate after the skew step and repairs: 0.411 ns (P14, 3447d8f, merger mapped apart); 0.505 ns (F1, global-route stage of 9319d8f on c9639ee) | frozen with the base |
-| clock tree, sign-off | clock-pin slew 150 ps at tt, port registers within 0.5 ns | 31 pins over 150 ps, worst 264.2 ps; port registers within the window (S1). R7: 135 pins, one port register 0.516 ns from the mean | frozen with the base |
-| link rate, sustained | 1000 words per 1000 cycles | 1000 (sign-off bench `workload`, CI on 9319d8f, RTL 665dc03) | same RTL |
-| fragment latency | at most 6 cycles | 5 (sign-off bench `latency`, CI on 9319d8f) | same RTL |
-| request latency | at most 11 cycles | 11 (sign-off bench `latency`, CI on 9319d8f) | same RTL |
+| setup at ss | met | sign-off: -0.157 ns, 9 endpoints, TNS -0.70 ns, worst from the merger's newest end into index group 3's slot search (S4, 644eb32). Before the post-route repair: -0.383 ns, 74 endpoints (S3). S1 (RTL c9639ee): -0.870 ns, 581 endpoints, merge loop worst. R7 (b5c0ece): -1.743 ns, 1,772 endpoints. At placement with ideal clocks: -0.054 ns, 1 endpoint (F3); the merge loop meets 12.0 ns by 1.067 ns (P12, f02a48c) | not started. S4 at 12.0 ns (`make eco-set`): see the 12.0 ns failing set under Status |
+| hold, every corner | 0.05 ns uncertainty | sign-off: +0.023 ns at ff, +0.325 ns at ss, met in every mode and corner (S4). S3 +0.036 ns, S1 +0.032 ns; R7 -0.704 ns | not started |
+| core_clk skew | at most 0.50 ns at ss (plan) | clock check on S4's final database: 0.586 ns at ss (4.085 to 4.671 ns), fails; sign-off's figure 0.588 ns. S3 0.697 ns, S1 0.713 ns, R7 1.65 ns. Trial R2 (three rounds of the repair's skew step): 0.461 ns on the step's own estimate | frozen with the base |
+| clock tree, sign-off | clock-pin slew 150 ps at tt, port registers within 0.5 ns | 10 pins over 150 ps, worst 288.9 ps; port registers within the window, 0.397 ns (S4). S1 31 pins; R7 135 pins | frozen with the base |
+| link rate, sustained | 1000 words per 1000 cycles | 1000 (sign-off bench `workload`, S4, RTL 665dc03) | same RTL |
+| fragment latency | at most 6 cycles | 5 (sign-off bench `latency`, S4) | same RTL |
+| request latency | at most 11 cycles | 11 (sign-off bench `latency`, S4) | same RTL |
 | open-window table | 8 to 16 entries | 8 windows in 8 places (merge run capacity case, cdd2796) | same RTL |
 | die outline | frozen at RTL freeze, at most 5,679,000 um2 | 2911.80 x 1950.24 um (5,678,709 um2), 45.95% starting utilization (R8) | same outline |
-| size | 74,000 cells (locked ceiling) | 72,202 cells in synthesis at WINDOW_ENTRIES 8 (P12, RTL 665dc03, synthesis of f02a48c); 69,947 before the merger was mapped apart (P10, P11); 68,034 for c9639ee (F1) | not started |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (sign-off mutants check, CI on 9319d8f) | same RTL |
-| line and branch coverage | 90% | 100% of lines, 99.4% of branches (CI on 9319d8f) | same RTL |
-| routing | no overflow, no violation | S1 (route J3, b385d20): 0 violations after 23 iterations, DRC and LVS pass at sign-off. Global route 0 overflow (R10, R11, J2). RTL 665dc03 with the merger mapped apart: F2's detailed route (route stage of 1b80998): 985 violations after 16 iterations, ended unfinished by the machine's shutdown; P15 (soft blockages over the west mouths): global route 0 overflow, 67,910 violations after the third iteration with 24 in the south-west mouth (D1: 1,598), ended likewise | not started |
-| antennas | no violation | 520 nets (S1, larger gates and jumpers in the route stage). R13 without them: 1,453; R7: 540 | not started |
-| slew and capacitance | Liberty's and 0.75 ns | 1,167 pins over in slew at ss, 110 at tt, 32 at ff; 6 over capacitance, worst 98.35 fF on an index SRAM's dout0 (S1, no post-route repair). R7: 7,182 and 12 | not started |
-| static IR drop | 3% per rail, each SRAM at 3 mW | 0.58% (10.4 mV, S1). R7: 0.52% | not started |
-| power on the workload | | 156.55 mW at tt (S1). R7: 138.2 mW | not started |
+| size | 74,000 cells (locked ceiling) | 72,194 cells in sign-off's count, 94,577 placed with the tree, buffers and taps, 54.9% utilization (S4); 72,202 in synthesis (F3, P12) | not started |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (sign-off mutants check, S4) | same RTL |
+| line and branch coverage | 90% | 100% of lines, 99.4% of branches (S4) | same RTL |
+| routing | no overflow, no violation | 0 violations after 22 iterations of the post-route repair's fresh route, DRC and LVS pass at sign-off (S4); the route stage's detailed route reached 0 after 23 iterations in 68 minutes (F3). F2 without the west mouths' blockages: 985 violations after 16 iterations, ended unfinished. Layers: 67% of the wire on met1 and met2, 5.5% on met4 (S4) | not started |
+| antennas | no violation | 385 nets (S4); 452 before the post-route repair (S3); S1 520, R7 540 | not started |
+| slew and capacitance | Liberty's and 0.75 ns | 880 pins over in slew at ss, 96 at tt, 46 at ff, 660 of those at ss on the scan-enable network; 1 over capacitance, 32.67 fF on queue SRAM 0's dout1[5] (S4). S3 844 and none; S1 1,167 and 6 | not started |
+| static IR drop | 3% per rail, each SRAM at 3 mW | 0.51% (9.2 mV, S4). S1 0.58% | not started |
+| power on the workload | | 145.11 mW at tt (S4). S1 156.55 mW | not started |
 | change budget | at most 2% of instances | | not started (the check fails on its bad input, `make eco-budget-bad`) |
 
 ## Status
 
 Nothing is signed off, and release 1.0 has not been made. The base revision does not yet close
-at 12.5 ns. Its first sign-off (S1, on J3's routed database without post-route repair) failed
-slack, clocks and record, and left antenna and electrical open, each listed in `signoff/pending`
-with its figure. Hold, port skew, DRC, LVS, routing, IR drop, equivalence and the benches pass.
-Of the project's own checks on S1's final database, the scan shift and four-state checks pass
-and the clock check fails (core_clk skew 0.713 ns).
+at 12.5 ns. Its last sign-off (S4, on the flow's own routed and repaired database of 644eb32)
+ends SIGNOFF OPEN: setup misses by 0.157 ns on 9 endpoints, and antenna (385 nets), slew (880
+pins at ss), capacitance (1 pin), clock-pin slew (10 pins) and the record stay open, each listed
+in `signoff/pending` with its figure. Hold, port skew, DRC, LVS, routing, IR drop, power,
+equivalence, the benches, mutants and coverage pass. Of the project's own checks on S4's final
+database, the scan shift and four-state checks pass and the clock check fails (core_clk skew
+0.586 ns at ss).
 
-The machine that held trial M6's databases and its sign-off S2 was replaced before S2 ended, so
-no sign-off of M6 exists. Run F1 rebuilt the stages from a clean clone: synthesis, placement,
-the tree and the global route before repair gave R11's figures exactly, so the flow repeats
-from committed files at 8 threads. Run F2 did so again for the merger mapped apart: from a
-clean clone of dacaeb1 its netlist and placement figures equal P12's. A full run takes longer
-than a working session here: placement about an hour, the tree 12 minutes, the global-route
-stage about 35, and the route stage and the post-route repair over two hours each.
+The machine was replaced before this work began, and every database was rebuilt from committed
+files: run F3 built every stage with `make` at 8 threads from an empty build folder in a clean
+clone of 644eb32, with placement 34 minutes, the tree 5, the global-route stage 21, the route
+stage 84 (detailed routing 68), and the post-route repair 95 (its fresh route 79), 4 hours in
+all; its figures up to the global route equal P15's. With sign-off (44 minutes) a full
+`make signoff` now fits in a working session.
 
 Closed since R7:
 
@@ -143,28 +143,29 @@ Closed since R7:
   global route the slew repair's wire buffers had taken the merge loop's path to the table's
   tail pointer from -0.203 to -0.806 ns, and the repair brings the estimate to 0.000 ns with
   hold unchanged (trial on P14's database, d894c55).
-- CI passed on a clean clone of commit e493b3e with an empty HOME in 56.0 minutes (05:48 to
-  06:44), beside two 8-thread runs, and on 9319d8f in 55.7 minutes. Since then the RTL, the
-  tests, the Makefile and the sign-off configuration are unchanged, and the flow changed in
-  synthesis, the global-route stage and the route stage. CI's flow half (`make test-flow` at 4
-  threads: synthesis, global placement, its checks, the early sign-off run and both floorplan
-  checks) passed on a clean clone of db9618e with an empty HOME in 45.6 minutes, beside other
-  runs. Its source half was not run again.
+- Detailed routing converges again. The placement stage keeps global placement out of the
+  channel's two west mouths with soft blockages (644eb32), where the fragment ports' registers,
+  hold and antenna gates, clock buffers and the crossbar's lane muxes had met the west band's
+  wires and stalled every route of the merger-mapped netlist (D1: 4,089 of 5,941 violations in
+  the south-west mouth after the sixth iteration; F2: 985 after sixteen, ended unfinished). F3's
+  route stage reached 0 violations after 23 iterations in 68 minutes, and the post-route
+  repair's fresh route after 22 in 79 minutes (`runs/f3_full_flow.rst`).
+- The post-route repair ran to the end on this netlist for the first time (F3): setup from
+  -0.383 to -0.157 ns and from 74 to 9 endpoints at sign-off (S3 against S4), antenna nets from
+  452 to 385.
+- CI passed on a clean clone of 644eb32 with an empty HOME and NUM_THREADS=3 in 28.1 minutes
+  (19:25 to 19:54), beside F3's 8-thread run. Since then only the global-route, route and
+  repair stages and the records changed, which CI does not run.
 
 Open:
 
-- Setup misses 12.5 ns by 0.870 ns on 581 endpoints at sign-off (S1), worst in the merge loop's
-  second cycle, from the ingress window registers to the table's data enables. After M6's
-  post-route repair and fresh route, the flow's extraction read -0.537 ns on 341 endpoints (M6),
-  not signed off. Four attempts on the loop are recorded: the rebuild (R8), the tree (C5), the
-  table's late clock (U1, rejected, since hold repair then padded the loop) and the extend flags
-  (P10, P11) with the merger mapped apart (P12), which have not yet been routed. The plan's
-  target for the loop, 12.0 ns at placement with ideal clocks, is met by 1.07 ns (P12); at
-  12.0 ns the worst placed endpoints are now the pacer's grants, the issue groups' dropped
-  counters and the ingress window registers (-0.49 to -0.43 ns, 138 endpoints).
-  At 12.0 ns on S1's slow-corner parasitics (`make eco-set`), 1,277 endpoints fail (-1.370 ns,
-  TNS -663.9 ns), with 5,122 instances on their worst paths against the ECO's budget of 1,836
-  (2% of 91,808).
+- Setup misses 12.5 ns by 0.157 ns on 9 endpoints at sign-off (S4), from the merger's newest end
+  into index group 3's slot search (`lower_first`, `lower_any`); the merge loop no longer fails.
+  Before the post-route repair the same route read -0.383 ns on 74 endpoints (S3), and S1
+  (RTL c9639ee) -0.870 ns on 581 endpoints in the merge loop. At 12.0 ns on S4's slow-corner
+  parasitics (`make eco-set`), 344 endpoints fail (-0.657 ns, TNS -65.8 ns), with 2,446
+  instances on their worst paths against the ECO's budget of 1,891 (2% of 94,585); S3 555
+  endpoints and 2,985 instances, S1 1,277 and 5,122.
 - Routing a change on a routed database converges only as a full route. The post-route repair
   therefore routes the whole block again from a fresh global route once its repairs are made
   (trial M6, below). Routing only the changed nets, with the router keeping the routed ones,
@@ -177,53 +178,45 @@ Open:
   databases first stops three times with DRT-1231 on RESET_B pins of three reset nets that no
   change touched; the retry takes the named net's wires off and runs again (about 4 minutes
   each).
-- Antenna gates are given once more in the post-route repair, from the check of the routed
-  database before the repair, and the block is then routed again, which lays new wires. A
-  second antenna round after that route would need another route, and is not made. Nets whose
-  gate is already a buf_16 need a repeater along the wire, which no stage adds yet.
-- core_clk skew is 0.713 ns at ss on S1's final database against the plan's 0.50 ns, so the
-  clock check fails. On R13 (0.940 ns) the latest leaves were the port-0 read-capture registers
-  of two index SRAMs, fed by a long trunk branch whose slew reached 0.947 ns at the far leaf on
-  extracted wires. On S1's sign-off parasitics at ss, 99% of the registers are clocked within
-  4.02 to 4.46 ns; the latest (4.73 ns) are again index SRAM 0's port-0 capture registers and
-  the ingress tick registers on the same balanced leaves, and the earliest (3.99 ns) are queue
-  buffer words behind their clock gates.
-- The layer item is not met: met4 carries 5 to 10% of the wire.
+- Antennas: 385 nets break a rule on S4's database. The post-route repair gives larger gates
+  once more from the check of the routed database (F3: 189 buffers made buf_16, 380 buf_12
+  added) and routes the block again, which lays new wires; a second round would need another
+  route and is not made. Nets whose gate is already a buf_16 need a repeater along the wire,
+  which no stage adds yet.
+- core_clk skew is 0.586 ns at ss on S4's final database against the plan's 0.50 ns, so the
+  clock check fails (S3 0.697 ns before the post-route repair, S1 0.713 ns). The latest leaves
+  (4.64 to 4.67 ns on S3) are index SRAMs 0 and 2's port-0 capture registers, the ingress tick
+  registers and index groups 2 and 3; the earliest (3.97 to 4.02 ns) are index groups 2 and 3's
+  cursors and counters and crossbar link 0's lanes, a few hundred microns away behind other
+  branches. The repair's skew step delayed 456 leaves in one round, which reached only
+  4.100 to 4.666 ns on its estimate, since one clkbuf_2 adds about 0.13 ns; with up to three
+  rounds (c395ec6, trial R2 on F3's database) it reached 4.205 to 4.666 ns, 0.461 ns. R2's
+  result after its fresh route had not been measured when these records were written.
+- The layer item is not met: on S4's route 67% of the wire lies on met1 and met2 and 5.5% on met4.
+- Slew is over 0.75 ns on 880 pins at ss (S4), 660 of them SCE pins of the scan-enable network:
+  the global-route, route and repair stages ran repair_design with scan_en held at 0 by the
+  functional constraints, and the resizer leaves a constant net alone. On S4's database with
+  sign-off's parasitics, repair_design with scan_en free left 116 pins over against 699 with it
+  held (trial T1). The stages free it since c395ec6, which has not been run end to end. Most of
+  the rest are the inputs of antenna gates (buf_12, buf_16) at the end of long wires. One SRAM
+  output (queue SRAM 0's dout1[5]) is 5 fF over its capacitance limit after the fresh route.
 - With 665dc03 and the full mapping the tree builder made a later tree than for c9639ee:
   core_clk's insertion delay at ss after the tree was 4.726 to 5.312 ns with 0.586 ns of skew,
   against 4.130 to 4.474 ns and 0.344 ns (P10 against F1). With the merger mapped apart it was
   4.506 to 4.935 ns, 0.430 ns (P12).
-- Detailed routing of the merger-mapped netlist does not converge in a working session, and the
-  cause is found: it stalls in the channel's south-west mouth, beside the top-left corner of the
-  south-west queue SRAM, where the fragment ports' pins (one every 1.65 um of edge), their
-  registers, hold cells, antenna gates and clock buffers, the crossbar's lane muxes and the west
-  band's north-south wires meet. After the sixth iteration 4,089 of 5,941 violations lay in that
-  230 x 120 um, unchanged since the fourth, while the rest of the block fell like J3's (D1, a
-  copy of F2's route with a report after every iteration). F2 routed main's route stage on
-  P14's global route: 105,329 violations after the first iteration, 4,839 after the seventh and
-  985 after the sixteenth, the mouth's iterations taking 14 to 31 minutes each on about one
-  thread, until the machine's shutdown ended it and its databases were lost. Padding the mouth's cells in the route stage made it worse (D2:
-  5,742 against F2's 4,839 after the seventh iteration; D3, with two sites: 5,348 against 4,219
-  in the mouth after the fifth), and lowering the global router's room there overflowed (G2). P15
-  keeps global placement out of both west mouths with soft blockages: placement leaves the mouths empty, and the global-route stage met setup at ss alone with hold +0.278 ns at ss and +0.075 ns at ff, 0 overflow and 3% less wire than F2; its detailed route had 24 violations in the south-west mouth after the third iteration
-  against D1's 1,598, before the same shutdown ended it. The blockages are in the placement
-  stage since 644eb32. Each early
-  iteration takes 8 to 14 minutes at 8 threads, the mouth's late ones up to 31 minutes on one
-  thread. With the post-route repair, which routes the block again, a full `make signoff` from
-  a clean checkout does not fit in one working session (stage times of P11, P12, P14, F2 and P15:
-  synthesis 4 minutes, placement 30 to 61 by the machine's load, the tree 4 to 12, the
-  global-route stage 28 to 37). Routing only the repair's changes (trial script R1) waits for a
-  routed database of this netlist.
+- The detailed-routing stall of the merger-mapped netlist and the trials against it (D1 to D3,
+  G1, G2, X1, P15) are recorded in `runs/d1_route_diagnosis.rst`, `runs/g1_channel_adjustments.rst`,
+  `runs/x1_route_piece.rst` and `runs/p15_mouth_blockages.rst`; the blockages of P15 closed it.
 - A routed piece of the block (a 200 um window of D1's database, X1) routed a sizing change of
   159 cells in four iterations; a net with a fixed wire, which the router's source suggested
   would keep later iterations from ripping up every net, changed nothing. Why the whole block's
   routes of a change stalled on J3's database (M4, E4) is still open.
-- CI takes about 30 minutes against an aim of 20 (35.8 minutes at b45de0b beside an 8-thread
-  run, 56.0 minutes at e493b3e beside two). Global placement takes most of it. With a
-  timestamped log at 4 threads (P13) it took 37.3 minutes, of which the first timing-driven
-  iteration took 25 (15 of them in the resizer's rebuffering), the 15 routability iterations 4
-  and the second timing-driven iteration 7. The source checks already run beside the flow. A
-  shorter placement would no longer be the real flow's.
+- CI takes about 30 minutes against an aim of 20 (28.1 minutes at 644eb32 with NUM_THREADS=3
+  beside an 8-thread run, 35.8 at b45de0b, 56.0 at e493b3e beside two). Global placement takes
+  most of it. With a timestamped log at 4 threads (P13) it took 37.3 minutes, of which the
+  first timing-driven iteration took 25 (15 of them in the resizer's rebuffering), the 15
+  routability iterations 4 and the second timing-driven iteration 7. The source checks already
+  run beside the flow. A shorter placement would no longer be the real flow's.
 - The ECO waits for a signed-off base; no round has been routed to the end (E1, E2, E4). On S1's
   database at 12.0 ns a first round changed 704 instances (budget 1,836) and left setup at
   -0.923 ns on its own estimate (E4), so sizing and pin swaps within the budget do not reach the
