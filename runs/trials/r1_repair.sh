@@ -2,7 +2,8 @@
 # Trial R1 (not run: the post-route repair's full reroute converged in run F3): the slow
 # corner's session of the post-route repair (flow/repair.tcl) on a routed database $1, with
 # the changed nets and their neighbours routed (route_changes in flow/route_changes.tcl) in
-# place of the whole block (reroute_all), and a violation report after every iteration. Writes into folder $2. Run from the repository root.
+# place of the whole block (reroute_all), and a violation report after every iteration. Writes
+# into folder $2. Run from the repository root.
 set -eu
 input=$1
 out=$2
