@@ -54,19 +54,13 @@ if {$corner eq $slow_corner} {
   # The clock's skew comes first, so that the data repairs see the clock that is routed. On
   # J3's database the flow's extraction gave 0.713 ns at ss, and the step took it to 0.454 ns
   # on its own estimate, with 9 bypasses and 252 delays at a window of 0.45 ns (trial M3).
-  # A clkbuf_2 delays a leaf by about 0.13 ns at ss, and a delay unloads its leaf's parent net,
-  # so that the leaves left on it arrive earlier. On F3's routed database one round took
-  # core_clk from 3.969 to 4.666 ns to 4.100 to 4.666 ns (456 delays), short of the window, so
-  # the step takes up to three rounds. Later rounds bypass nothing, since insert_buffer refuses
-  # the parasitics that a bypass's odb edits leave (EST-0104), and run only when the first
-  # bypassed nothing.
+  # One round only: with up to three rounds on F3's routed database the step reached 0.461 ns
+  # on its own parasitics against 0.566 ns with one, but after the fresh route the clock check
+  # read 0.581 ns against 0.586 ns, with setup at -0.184 against -0.041 ns (trial R2). The
+  # likely cause, not yet measured, is that the fresh route lays the tree's nets again, so that
+  # the arrivals that the step balanced on the earlier wires do not stay.
   source flow/clock_skew.tcl
   lassign [repair_clock_skew core_clk $corner 0.46] bypassed delayed
-  for {set round 2} {$round <= 3 && $bypassed == 0} {incr round} {
-    lassign [repair_clock_skew core_clk $corner 0.46 0] round_bypassed round_delayed
-    if {$round_delayed == 0} break
-    incr delayed $round_delayed
-  }
   set report [open $report_dir/repair_$corner.txt a]
   puts $report "core_clk leaves: $bypassed balancing buffers bypassed, $delayed delayed"
   close $report
