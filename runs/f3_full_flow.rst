@@ -107,3 +107,34 @@ with the placement estimate for changed nets):
    clock skew: core_clk after 0 bypasses and 456 delays, 4.100 to 4.666 ns at ss_100C_1v60, skew 0.566 ns
    clock skew: core_clk after 0 bypasses and 127 delays, 4.205 to 4.666 ns at ss_100C_1v60, skew 0.461 ns
    clock skew: core_clk after 0 bypasses and 0 delays, 4.205 to 4.666 ns at ss_100C_1v60, skew 0.461 ns
+
+After the repairs (1,459 instances changed, on 2,518 nets) the fresh route reached 0
+violations after 17 iterations, and the stage ended at 00:33 (6,080 s for the slow session,
+beside other runs). ``make final`` and ``make clock-check`` followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at ss after the fresh route (flow's extraction)
+     - F3 (one round)
+     - R2 (three rounds)
+   * - core_clk, clock check
+     - 4.085 to 4.671 ns, skew 0.586 ns
+     - 4.072 to 4.653 ns, skew 0.581 ns
+   * - setup
+     - -0.041 ns, 3 endpoints
+     - -0.184 ns, 4 endpoints, TNS -0.366 ns
+   * - hold
+     - +0.285 ns
+     - +0.272 ns
+   * - pins over their slew limit; capacitance
+     - 703; 1
+     - 669; 2
+   * - antenna nets
+     - 385
+     - 393
+
+The two later rounds moved the earliest leaves from 4.100 to 4.205 ns on the stage's own
+parasitics, but after the fresh route the earliest lay at 4.072 ns: the balance made on the
+earlier wires did not stay. The likely cause, not yet measured, is that the fresh route lays
+the tree's nets again. The rounds were taken out again (603092b); R2 was not signed off.

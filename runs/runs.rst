@@ -729,8 +729,8 @@ not reach that figure.
      - ``s4_signoff_f3_repair.rst``
    * - R2
      - 665dc03, F3's routed database, make repair with the skew step in up to three rounds (repair.tcl of c395ec6 without the scan_en change)
-     - post-route repair: core_clk 0.697 to 0.461 ns on the step's estimate (one round: 0.566)
-     - -
+     - post-route repair, final, clock check: core_clk 0.697 to 0.461 ns on the step's parasitics (one round: 0.566), but 0.581 ns after the fresh route (F3 0.586); rounds taken out again (603092b)
+     - -0.184 flow's extraction
      - -
      - -
      - -

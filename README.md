@@ -21,15 +21,16 @@ build folder in a clean clone of 644eb32 through synthesis, placement, the tree,
 detailed routing, the post-route repair and the finish (RTL 665dc03, the merger mapped apart,
 the channel's west mouths blocked at placement). S3 is the sign-off of the same route before the
 post-route repair. S1 (RTL c9639ee, J3's route) was the sign-off before, and R7 the last of the
-frozen RTL (b5c0ece). Since c395ec6 the flow frees scan_en during its slew repairs and the
-post-route repair's skew step takes up to three rounds; that flow has not been run end to end
-(trials T1 and R2 in `runs/f3_full_flow.rst` and `runs/s4_signoff_f3_repair.rst`).
+frozen RTL (b5c0ece). Since c395ec6 the flow frees scan_en during its slew repairs (trial T1 in
+`runs/s4_signoff_f3_repair.rst`); that flow has not been run end to end. Three rounds of the
+post-route repair's skew step (trial R2, `runs/f3_full_flow.rst`) did not hold after the fresh
+route and were taken out again (603092b).
 
 | target | specification | base revision, 12.5 ns | ECO revision, 12.0 ns |
 |---|---|---|---|
 | setup at ss | met | sign-off: -0.157 ns, 9 endpoints, TNS -0.70 ns, worst from the merger's newest end into index group 3's slot search (S4, 644eb32). Before the post-route repair: -0.383 ns, 74 endpoints (S3). S1 (RTL c9639ee): -0.870 ns, 581 endpoints, merge loop worst. R7 (b5c0ece): -1.743 ns, 1,772 endpoints. At placement with ideal clocks: -0.054 ns, 1 endpoint (F3); the merge loop meets 12.0 ns by 1.067 ns (P12, f02a48c) | not started. S4 at 12.0 ns (`make eco-set`): see the 12.0 ns failing set under Status |
 | hold, every corner | 0.05 ns uncertainty | sign-off: +0.023 ns at ff, +0.325 ns at ss, met in every mode and corner (S4). S3 +0.036 ns, S1 +0.032 ns; R7 -0.704 ns | not started |
-| core_clk skew | at most 0.50 ns at ss (plan) | clock check on S4's final database: 0.586 ns at ss (4.085 to 4.671 ns), fails; sign-off's figure 0.588 ns. S3 0.697 ns, S1 0.713 ns, R7 1.65 ns. Trial R2 (three rounds of the repair's skew step): 0.461 ns on the step's own estimate | frozen with the base |
+| core_clk skew | at most 0.50 ns at ss (plan) | clock check on S4's final database: 0.586 ns at ss (4.085 to 4.671 ns), fails; sign-off's figure 0.588 ns. S3 0.697 ns, S1 0.713 ns, R7 1.65 ns. Trial R2 (three rounds of the repair's skew step): 0.461 ns on the step's parasitics, 0.581 ns after the fresh route | frozen with the base |
 | clock tree, sign-off | clock-pin slew 150 ps at tt, port registers within 0.5 ns | 10 pins over 150 ps, worst 288.9 ps; port registers within the window, 0.397 ns (S4). S1 31 pins; R7 135 pins | frozen with the base |
 | link rate, sustained | 1000 words per 1000 cycles | 1000 (sign-off bench `workload`, S4, RTL 665dc03) | same RTL |
 | fragment latency | at most 6 cycles | 5 (sign-off bench `latency`, S4) | same RTL |
@@ -190,8 +191,11 @@ Open:
   cursors and counters and crossbar link 0's lanes, a few hundred microns away behind other
   branches. The repair's skew step delayed 456 leaves in one round, which reached only
   4.100 to 4.666 ns on its estimate, since one clkbuf_2 adds about 0.13 ns; with up to three
-  rounds (c395ec6, trial R2 on F3's database) it reached 4.205 to 4.666 ns, 0.461 ns. R2's
-  result after its fresh route had not been measured when these records were written.
+  rounds (trial R2 on F3's database) it reached 4.205 to 4.666 ns, 0.461 ns, but after the
+  fresh route the clock check read 4.072 to 4.653 ns, 0.581 ns, so the rounds were taken out
+  again (603092b). The likely cause, not yet measured, is that the fresh route lays the tree's
+  nets again; balancing after the route, with only the changed clock nets routed again, is the
+  next attempt.
 - The layer item is not met: on S4's route 67% of the wire lies on met1 and met2 and 5.5% on met4.
 - Slew is over 0.75 ns on 880 pins at ss (S4), 660 of them SCE pins of the scan-enable network:
   the global-route, route and repair stages ran repair_design with scan_en held at 0 by the
