@@ -40,11 +40,11 @@ foreach round {1 2} {
 # globally again.
 estimate_parasitics -global_routing
 report_stage route_antenna_gates
-# scan_en is free during the repair, as at placement: the resizer leaves a net under a constant
-# case alone (trial T1).
-unset_case_analysis [get_ports scan_en]
+# scan_en stays held here. With it free, the repair on G3's global route found 2,079 slew
+# violations against 2,059, and core_clk's latest leaves arrived 0.12 ns later on the estimate
+# (skew 0.556 against 0.450 ns at ss, cause not found); the post-route repair frees it, where
+# the extracted wires put the scan-enable network's pins over the limit (trial T1).
 repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_route_repair.rpt
