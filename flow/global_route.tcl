@@ -57,10 +57,6 @@ report_stage global_route_skew
 # The routed estimate cost 0.8 ns of setup against the placement estimate (run R7), so slew,
 # capacitance and setup are repaired on it, and the cells that moved are routed again. The
 # margins cover the extracted wires, which load the nets more than this estimate.
-# scan_en stays held here. With it free, the repair on G3's global route found 2,079 slew
-# violations against 2,059, and core_clk's latest leaves arrived 0.12 ns later on the estimate
-# (skew 0.556 against 0.450 ns at ss, cause not found); the post-route repair frees it, where
-# the extracted wires put the scan-enable network's pins over the limit (trial T1).
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement

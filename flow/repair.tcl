@@ -68,6 +68,9 @@ if {$corner eq $slow_corner} {
   # as at placement. On S4's final database with sign-off's parasitics at ss, repair_design
   # with scan_en held found 254 slew violations and left 699 pins over, and with it free found
   # 142 more, on the scan-enable network's clock-gate and flop SCE pins, and left 116 (trial T1).
+  # The global-route and route stages keep it held: freed in G3's global-route stage, the repair
+  # found 20 more violations (2,079 against 2,059) and core_clk's skew on the estimate rose
+  # from 0.450 to 0.556 ns at ss, for a cause not found.
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]

@@ -40,10 +40,6 @@ foreach round {1 2} {
 # globally again.
 estimate_parasitics -global_routing
 report_stage route_antenna_gates
-# scan_en stays held here. With it free, the repair on G3's global route found 2,079 slew
-# violations against 2,059, and core_clk's latest leaves arrived 0.12 ns later on the estimate
-# (skew 0.556 against 0.450 ns at ss, cause not found); the post-route repair frees it, where
-# the extracted wires put the scan-enable network's pins over the limit (trial T1).
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
