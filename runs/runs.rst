@@ -738,3 +738,14 @@ not reach that figure.
      - -
      - -
      - ``f3_full_flow.rst``
+   * - G3
+     - 665dc03, F3's tree database, global-route stage of e15503a (scan_en free during its repair_design)
+     - global route; core_clk skew on the estimate 0.556 ns against F3's 0.450 ns; the change was taken out of that stage (b51f2fc)
+     - met at ss alone after the stage
+     - 0
+     - -
+     - +0.278 (ss alone), +0.075 (ff alone) at global route
+     - -
+     - -
+     - 72,202
+     - ``s4_signoff_f3_repair.rst``

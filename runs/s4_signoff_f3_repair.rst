@@ -73,10 +73,17 @@ Causes and next steps
   Trial T1 (``runs/trials/t1_scan_enable_slew.tcl``) read S4's final database with sign-off's
   slow-corner SPEF: 943 pins over by the flow's count; repair_design with scan_en held found
   254 violations and left 699 pins over; with scan_en free it found 142 more and left 116.
-  The three stages free scan_en around repair_design since c395ec6, which has not yet been run
-  end to end. Most of the rest are inputs of the antenna step's buf_12 and buf_16 gates.
+  The post-route repair frees scan_en around repair_design since c395ec6 (flow of b51f2fc),
+  which has not yet been run end to end. Freed in the global-route stage as well (trial G3,
+  ``make global-route`` at 8 threads on F3's tree database in a clone of e15503a), the repair
+  there found 2,079 slew violations against F3's 2,059, and core_clk on the estimate after the
+  stage read 4.103 to 4.659 ns against 4.090 to 4.540 ns (skew 0.556 against 0.450 ns), with
+  setup and hold as in F3 (met at ss alone, hold +0.278 ns at ss and +0.075 ns at ff). The cause
+  of the later leaves was not found, so the global-route and route stages keep scan_en held
+  (b51f2fc). Most of the rest are inputs of the antenna step's buf_12 and buf_16 gates.
 - core_clk skew: the repair stage's skew step delayed 456 leaves in one round and reached
   4.100 to 4.666 ns on its own estimate, since one clkbuf_2 adds about 0.13 ns and the earliest
-  leaves needed 0.24 ns. Trial R2 runs the stage with up to three rounds (c395ec6).
+  leaves needed 0.24 ns. Trial R2 ran the stage with up to three rounds; they did not hold after
+  the fresh route (0.581 ns, ``f3_full_flow.rst``) and were taken out again.
 - Setup: the nine endpoints are in index group 3's slot search, fed by the merger's newest
   end; the merge loop no longer appears among the failing paths.

@@ -21,8 +21,10 @@ build folder in a clean clone of 644eb32 through synthesis, placement, the tree,
 detailed routing, the post-route repair and the finish (RTL 665dc03, the merger mapped apart,
 the channel's west mouths blocked at placement). S3 is the sign-off of the same route before the
 post-route repair. S1 (RTL c9639ee, J3's route) was the sign-off before, and R7 the last of the
-frozen RTL (b5c0ece). Since c395ec6 the flow frees scan_en during its slew repairs (trial T1 in
-`runs/s4_signoff_f3_repair.rst`); that flow has not been run end to end. Three rounds of the
+frozen RTL (b5c0ece). Since c395ec6 the post-route repair frees scan_en during its slew repair (trial T1 in
+`runs/s4_signoff_f3_repair.rst`); the flow of b51f2fc differs from 644eb32 only there, and has
+not been run end to end. Freeing it in the global-route stage too raised core_clk's skew on
+the estimate (trial G3), so that stage and the route stage keep it held. Three rounds of the
 post-route repair's skew step (trial R2, `runs/f3_full_flow.rst`) did not hold after the fresh
 route and were taken out again (603092b).
 
@@ -201,7 +203,10 @@ Open:
   the global-route, route and repair stages ran repair_design with scan_en held at 0 by the
   functional constraints, and the resizer leaves a constant net alone. On S4's database with
   sign-off's parasitics, repair_design with scan_en free left 116 pins over against 699 with it
-  held (trial T1). The stages free it since c395ec6, which has not been run end to end. Most of
+  held (trial T1). The post-route repair frees it since c395ec6 (flow of b51f2fc), which has
+  not been run end to end. In the global-route stage, freeing it found only 20 more violations
+  and raised core_clk's skew on the estimate from 0.450 to 0.556 ns (G3), so it stays held
+  there and in the route stage. Most of
   the rest are the inputs of antenna gates (buf_12, buf_16) at the end of long wires. One SRAM
   output (queue SRAM 0's dout1[5]) is 5 fF over its capacitance limit after the fresh route.
 - With 665dc03 and the full mapping the tree builder made a later tree than for c9639ee:
