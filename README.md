@@ -64,8 +64,9 @@ The machine was replaced before this work began, and every database was rebuilt 
 files: run F3 built every stage with `make` at 8 threads from an empty build folder in a clean
 clone of 644eb32, with placement 34 minutes, the tree 5, the global-route stage 21, the route
 stage 84 (detailed routing 68), and the post-route repair 95 (its fresh route 79), 4 hours in
-all; its figures up to the global route equal P15's. With sign-off (44 minutes) a full
-`make signoff` now fits in a working session.
+all; its figures up to the global route equal P15's. With sign-off (44 minutes) the base
+revision's stages and its sign-off take about five hours at 8 threads; `make signoff` also
+builds the views and the ECO revision, which have not been run on this netlist.
 
 Closed since R7:
 
@@ -157,8 +158,8 @@ Closed since R7:
   -0.383 to -0.157 ns and from 74 to 9 endpoints at sign-off (S3 against S4), antenna nets from
   452 to 385.
 - CI passed on a clean clone of 644eb32 with an empty HOME and NUM_THREADS=3 in 28.1 minutes
-  (19:25 to 19:54), beside F3's 8-thread run. Since then only the global-route, route and
-  repair stages and the records changed, which CI does not run.
+  (19:25 to 19:54), beside F3's 8-thread run. Since then only the post-route repair stage
+  (flow/repair.tcl) and the records changed, which CI does not run.
 
 Open:
 
