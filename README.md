@@ -64,8 +64,8 @@ The machine was replaced after runs F2 and P15, whose databases were lost, and e
 was rebuilt from committed files: run F3 built every stage with `make` at 8 threads from an
 empty build folder in a clean clone of 644eb32, with placement 34 minutes, the tree 5, the
 global-route stage 21, the route stage 84 (detailed routing 68), and the post-route repair 95
-(its fresh route 79), 4 hours in all; its figures up to the global route equal P15's. With sign-
-off (44 minutes) the base revision's stages and its sign-off take about five hours at 8 threads;
+(its fresh route 79), 4 hours in all; its figures up to the global route equal P15's. With
+sign-off (44 minutes) the base revision's stages and its sign-off take about five hours at 8 threads;
 `make signoff` also builds the views and the ECO revision, which have not been run on this
 netlist.
 
