@@ -749,3 +749,14 @@ not reach that figure.
      - -
      - 72,202
      - ``s4_signoff_f3_repair.rst``
+   * - T1b
+     - 665dc03, S4's final database and sign-off's ss SPEF
+     - repair_design once with scan_en free (no routing): 943 pins over slew to 116; core_clk 4.173 to 4.761 ns before and after
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``s4_signoff_f3_repair.rst``

@@ -73,6 +73,10 @@ Causes and next steps
   Trial T1 (``runs/trials/t1_scan_enable_slew.tcl``) read S4's final database with sign-off's
   slow-corner SPEF: 943 pins over by the flow's count; repair_design with scan_en held found
   254 violations and left 699 pins over; with scan_en free it found 142 more and left 116.
+  Trial T1b (``runs/trials/t1b_scan_enable_clock.tcl``, same inputs) ran repair_design once with
+  scan_en free, as ``flow/repair.tcl`` now does: 943 pins over fell to 116, and core_clk's
+  register arrivals stayed at 4.173 to 4.761 ns (skew 0.588 ns, sign-off's figure) before and
+  after, on the same parasitics.
   The post-route repair frees scan_en around repair_design since c395ec6 (flow of b51f2fc),
   which has not yet been run end to end. Freed in the global-route stage as well (trial G3,
   ``make global-route`` at 8 threads on F3's tree database in a clone of e15503a), the repair
