@@ -205,8 +205,8 @@ Open:
   the global-route, route and repair stages ran repair_design with scan_en held at 0 by the
   functional constraints, and the resizer leaves a constant net alone. On S4's database with
   sign-off's parasitics, repair_design with scan_en free left 116 pins over against 699 with it
-  held (trial T1). The post-route repair frees it since c395ec6 (flow of b51f2fc), which has
-  not been run end to end. In the global-route stage, freeing it found only 20 more violations
+  held (trial T1), with core_clk's arrivals unchanged (T1b). The post-route repair frees it
+  since c395ec6 (flow of b51f2fc), which has not been run end to end. In the global-route stage, freeing it found only 20 more violations
   and raised core_clk's skew on the estimate from 0.450 to 0.556 ns (G3), so it stays held
   there and in the route stage. Most of
   the rest are the inputs of antenna gates (buf_12, buf_16) at the end of long wires. One SRAM
