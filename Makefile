@@ -51,7 +51,7 @@ SRAM_LIBS := $(SRAM_CELLS:%=$(VIEWS_DIR)/%.lib)
 FLOW_LIB := flow/setup.tcl flow/lib/platform.tcl flow/lib/flow.tcl flow/lib/checks.tcl flow/lib/stage.tcl
 SDC_FILES := flow/constraints/drr_func.sdc flow/constraints/drr_shift.sdc flow/constraints/drr_ports.sdc flow/constraints/drr_crossings.sdc
 
-.PHONY: drc-map all synth synth-units floorplan global-place place cts global-route route antennas repair final views picture ci-flow early signoff picture-merger test check-floorplan check-floorplan-bad eco-set test-source test-flow clean
+.PHONY: drc-map all synth synth-units floorplan global-place place cts global-route route antennas repair fix final views picture ci-flow early signoff picture-merger test check-floorplan check-floorplan-bad eco-set test-source test-flow clean
 all: place
 
 # CONTENT STAMPS
@@ -254,14 +254,32 @@ $(BUILD)/5_repair.odb: $(STAMPS)/repair
 	done
 	mv -f $@.tmp $@
 
-$(STAMPS)/final: FORCE $(BUILD)/5_repair.odb
-	$(call stamp,$(BUILD)/5_repair.odb flow/final.tcl $(LATE_INPUTS),$(PHYSICAL_SETTINGS))
+# Post-route fix on extracted wires, one session for each corner, each routing only the nets
+# that it changed: the slow corner's session delays core_clk's early leaves, resizes for setup
+# and puts diodes or larger gates at the antenna sinks; the fast corner's session repairs hold.
+FIX_CORNERS := ss_100C_1v60 ff_n40C_1v95
+
+$(STAMPS)/fix: FORCE $(BUILD)/5_repair.odb
+	$(call stamp,$(BUILD)/5_repair.odb flow/fix.tcl flow/route_changes.tcl flow/clock_skew.tcl flow/reroute.tcl flow/antenna_buffers.tcl flow/sram_antennas.tcl flow/route_layers.tcl $(LATE_INPUTS),$(PHYSICAL_SETTINGS) $(FIX_CORNERS))
+
+$(BUILD)/5_1_fix.odb: $(STAMPS)/fix
+	@mkdir -p $(LOGS) $(REPORTS)
+	cp -f $(BUILD)/5_repair.odb $@.tmp
+	for corner in $(FIX_CORNERS); do \
+	  STAGE=fix FLOW_CORNER=$$corner STAGE_INPUT=$@.tmp STAGE_SDC= CLOCKED_SDC=$(FLOW_SDC) \
+	  STAGE_SCRIPTS=flow/fix.tcl STAGE_OUTPUT=$@.$$corner.tmp $(OPENROAD) flow/lib/stage.tcl 2>&1 | tee $(LOGS)/fix_$$corner.log; \
+	  mv -f $@.$$corner.tmp $@.tmp; \
+	done
+	mv -f $@.tmp $@
+
+$(STAMPS)/final: FORCE $(BUILD)/5_1_fix.odb
+	$(call stamp,$(BUILD)/5_1_fix.odb flow/final.tcl $(LATE_INPUTS),$(PHYSICAL_SETTINGS))
 
 # The final stage writes its database itself, ahead of extraction, and final.def and final.v
 # beside it.
 $(BUILD)/final.odb: $(STAMPS)/final
 	@mkdir -p $(LOGS) $(REPORTS)
-	STAGE=final STAGE_INPUT=$(BUILD)/5_repair.odb STAGE_SDC= CLOCKED_SDC=$(FLOW_SDC) \
+	STAGE=final STAGE_INPUT=$(BUILD)/5_1_fix.odb STAGE_SDC= CLOCKED_SDC=$(FLOW_SDC) \
 	STAGE_SCRIPTS=flow/final.tcl STAGE_OUTPUT= FINAL_DB=$@.tmp $(OPENROAD) flow/lib/stage.tcl 2>&1 | tee $(LOGS)/final.log
 	mv -f $@.tmp $@
 
@@ -288,6 +306,7 @@ global-route: $(BUILD)/4_1_global_route.odb
 route: $(BUILD)/4_route.odb
 antennas: $(BUILD)/4_2_antennas.odb
 repair: $(BUILD)/5_repair.odb
+fix: $(BUILD)/5_1_fix.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 
 # HAND-OFF VIEWS
