@@ -257,7 +257,33 @@ proc route_local {before drc_report} {
   }
   unroute_nets $nets
   set guides [local_guides $changed $nets]
-  puts "fix: [llength $changed] instances new, resized or moved, [llength $nets] nets lose their wires, $guides local guides"
+
+  # Reset nets are routed again as a whole. With their wires kept, every detailed route on a
+  # routed database stopped with DRT-1231 (a pin without access point) on RESET_B pins of a few
+  # reset nets, one attempt after another (trials M1, E5, E7, E8 and run F5's first attempt),
+  # and after the retries, which take the named nets' wires off, the route stalled: E8 went
+  # from 11,589 violations after the first iteration to 4,930 after the tenth, while the same
+  # edits with those four nets' wires taken off beforehand went from 7,054 to 1,450 after the
+  # third (trial E9).
+  set reset_nets [dict create]
+  foreach name $nets {
+    dict set reset_nets $name 0
+  }
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni {RESET_B SET_B}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [dict exists $reset_nets [$net getName]]} continue
+      dict set reset_nets [$net getName] 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  set resets [llength [lsearch -all [dict values $reset_nets] 1]]
+  puts "fix: [llength $changed] instances new, resized or moved, [llength $nets] nets lose their wires, $guides local guides,\
+    and $resets reset nets are routed again"
   detailed_route_retried $drc_report
   return [list $changed $nets [drc_markers $drc_report]]
 }
