@@ -126,13 +126,18 @@ proc fix_antennas {report} {
 # LOCAL GUIDES
 # Each changed net gets, for each of its pins on a changed instance, a guide box on met1 to met4
 # over that pin and the nearest pin of the net on an unchanged instance (or on any other pin, if
-# all are changed), 2 um wider on each side. A net without stored guides, which the edits made,
-# gets one box over all its pins.
+# all are changed), 2 um wider on each side. Where that pin lies over 20 um away, the box is
+# 8 um around the changed pin alone, where the net's stored guides lie: boxes from a resized
+# antenna gate to its far driver crossed SRAMs and straps, and 4 such nets gave 307 of the 714
+# markers that trial E9 left after four iterations. A net without stored guides, which the edits
+# made, gets one box over all its pins.
 proc local_guides {changed nets} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
   set margin [expr {2 * $dbu}]
+  set reach [expr {20 * $dbu}]
+  set far_margin [expr {8 * $dbu}]
   set layers [lmap name {met1 met2 met3 met4} {$tech findLayer $name}]
   set is_changed [dict create]
   foreach name $changed {
@@ -187,8 +192,17 @@ proc local_guides {changed nets} {
       }
       if {$best eq ""} continue
       lassign $best ox oy
-      set box [odb::new_Rect [expr {min($x, $ox) - $margin}] [expr {min($y, $oy) - $margin}] \
-        [expr {max($x, $ox) + $margin}] [expr {max($y, $oy) + $margin}]]
+      if {$best_distance > $reach} {
+        # A far pin: the box stays around the changed pin, wide enough to meet the net's
+        # stored guides over its old place.
+        set ox $x
+        set oy $y
+        set pad $far_margin
+      } else {
+        set pad $margin
+      }
+      set box [odb::new_Rect [expr {min($x, $ox) - $pad}] [expr {min($y, $oy) - $pad}] \
+        [expr {max($x, $ox) + $pad}] [expr {max($y, $oy) + $pad}]]
       foreach layer $layers {
         odb::dbGuide_create $net $layer $layer $box 0
       }
@@ -205,13 +219,16 @@ proc local_guides {changed nets} {
 # other ten 500 to 670 um away, and gave sign-off's 10 register clock pins over 150 ps at tt
 # (worst 288.9 ps; 0.366 ns at ss on the flow's extraction). Every leaf net whose register clock
 # pins reach slew_limit at ss loses its wires and guides, and gets guides on met3 and met4 over
-# the box of its pins and on met1 to met3 over each pin, so that detailed routing lays its length
-# on the upper layers. Returns the nets.
+# the box of its pins, 15 um wider on each side so that it is not a strip along one of met4's
+# supply straps (its 3 um margin in E9 left 51 markers on one such net, many against the straps),
+# and on met1 to met3 over each pin, so that detailed routing lays its length on the upper layers.
+# Returns the nets.
 proc clock_leaves_up {slew_limit} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
   set margin [expr {3 * $dbu}]
+  set span_margin [expr {15 * $dbu}]
   set nets [dict create]
   foreach pin [sta::all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
@@ -238,8 +255,8 @@ proc clock_leaves_up {slew_limit} {
         odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] $pin_box 0
       }
     }
-    set span [odb::new_Rect [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
-      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+    set span [odb::new_Rect [expr {[tcl::mathfunc::min {*}$xs] - $span_margin}] [expr {[tcl::mathfunc::min {*}$ys] - $span_margin}] \
+      [expr {[tcl::mathfunc::max {*}$xs] + $span_margin}] [expr {[tcl::mathfunc::max {*}$ys] + $span_margin}]]
     foreach layer {met3 met4} {
       odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] $span 0
     }
