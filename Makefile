@@ -254,21 +254,38 @@ $(BUILD)/5_repair.odb: $(STAMPS)/repair
 	done
 	mv -f $@.tmp $@
 
-# Post-route fix on extracted wires, one session for each corner, each routing only the nets
-# that it changed: the slow corner's session delays core_clk's early leaves, resizes for setup
-# and puts diodes or larger gates at the antenna sinks; the fast corner's session repairs hold.
+# Post-route fix on extracted wires, one corner at a time, each routing only the nets that it
+# changed: the slow corner's session delays core_clk's early leaves, resizes for setup, moves
+# slow clock leaves to the upper layers and puts diodes or larger gates at the antenna sinks; the
+# fast corner's session repairs hold. For each corner, flow/fix.tcl edits and writes the edited
+# database, flow/fix_route.tcl routes it, starting again in a new session from the edited
+# database while a route stops with DRT-1231 (status 3, up to five attempts), and
+# flow/fix_report.tcl reports on the result.
 FIX_CORNERS := ss_100C_1v60 ff_n40C_1v95
 
 $(STAMPS)/fix: FORCE $(BUILD)/5_repair.odb
-	$(call stamp,$(BUILD)/5_repair.odb flow/fix.tcl flow/route_changes.tcl flow/clock_skew.tcl flow/reroute.tcl flow/antenna_buffers.tcl flow/sram_antennas.tcl flow/route_layers.tcl $(LATE_INPUTS),$(PHYSICAL_SETTINGS) $(FIX_CORNERS))
+	$(call stamp,$(BUILD)/5_repair.odb flow/fix.tcl flow/fix_route.tcl flow/fix_report.tcl flow/route_changes.tcl flow/clock_skew.tcl flow/reroute.tcl flow/antenna_buffers.tcl flow/sram_antennas.tcl flow/route_layers.tcl $(LATE_INPUTS),$(PHYSICAL_SETTINGS) $(FIX_CORNERS))
 
 $(BUILD)/5_1_fix.odb: $(STAMPS)/fix
 	@mkdir -p $(LOGS) $(REPORTS)
 	cp -f $(BUILD)/5_repair.odb $@.tmp
 	for corner in $(FIX_CORNERS); do \
 	  STAGE=fix FLOW_CORNER=$$corner STAGE_INPUT=$@.tmp STAGE_SDC= CLOCKED_SDC=$(FLOW_SDC) \
-	  STAGE_SCRIPTS=flow/fix.tcl STAGE_OUTPUT=$@.$$corner.tmp $(OPENROAD) flow/lib/stage.tcl 2>&1 | tee $(LOGS)/fix_$$corner.log; \
-	  mv -f $@.$$corner.tmp $@.tmp; \
+	  STAGE_SCRIPTS=flow/fix.tcl STAGE_OUTPUT=$@.$$corner.edited $(OPENROAD) flow/lib/stage.tcl 2>&1 | tee $(LOGS)/fix_$$corner.log; \
+	  rm -f $@.$$corner.nets $@.$$corner.routed; \
+	  for attempt in 1 2 3 4 5; do \
+	    status=0; \
+	    FLOW_CORNER=$$corner FIX_ROUTE_INPUT=$@.$$corner.edited FIX_ROUTE_NETS=$@.$$corner.nets \
+	    FIX_ROUTE_OUTPUT=$@.$$corner.routed FIX_DRC=$(REPORTS)/fix_$${corner}_drc.rpt \
+	    $(OPENROAD) flow/fix_route.tcl 2>&1 | tee $(LOGS)/fix_route_$${corner}_$$attempt.log || status=$$?; \
+	    if [ $$status -eq 0 ]; then break; fi; \
+	    if [ $$status -ne 3 ]; then echo "fix route: $$corner attempt $$attempt failed ($$status)" >&2; exit 1; fi; \
+	  done; \
+	  test -f $@.$$corner.routed || { echo "fix route: $$corner not routed after five attempts" >&2; exit 1; }; \
+	  STAGE=fix_report FLOW_CORNER=$$corner STAGE_INPUT=$@.$$corner.routed STAGE_SDC= CLOCKED_SDC=$(FLOW_SDC) \
+	  STAGE_SCRIPTS=flow/fix_report.tcl STAGE_OUTPUT= FIX_DRC=$(REPORTS)/fix_$${corner}_drc.rpt FIX_SPEF=$@.$$corner.spef \
+	  $(OPENROAD) flow/lib/stage.tcl 2>&1 | tee $(LOGS)/fix_report_$$corner.log; \
+	  mv -f $@.$$corner.routed $@.tmp; rm -f $@.$$corner.edited; \
 	done
 	mv -f $@.tmp $@
 

@@ -21,7 +21,9 @@ set block [ord::get_db_block]
 # changed cell and the nearest unchanged pin of that net (local_guides).
 #
 # One corner is loaded in a session, as sign-off times it: the slow corner's session balances
-# core_clk's leaves, fixes antennas and resizes for setup; the fast corner's repairs hold.
+# core_clk's leaves, fixes antennas and resizes for setup; the fast corner's repairs hold. Each
+# session writes its edited database with the nets to route unrouted; flow/fix_route.tcl routes
+# it and flow/fix_report.tcl reports on the routed result, each in a session of its own.
 if {[llength $corners] != 1} {
   error "fix: [llength $corners] corners loaded, set FLOW_CORNER to one of them"
 }
@@ -265,8 +267,10 @@ proc clock_leaves_up {slew_limit} {
   return [dict keys $nets]
 }
 
-# Routes the nets that the session changed, on their stored guides and the local ones.
-proc route_local {before drc_report} {
+# Legalizes the changes and prepares their nets for routing: the changed nets and every reset net
+# lose their wires, and the changed nets get their local guides. The route itself runs in
+# sessions of its own (flow/fix_route.tcl).
+proc prepare_local {before} {
   legalize_changes $before
   lassign [layout_changes $before] changed nets
   if {![llength $nets]} {
@@ -301,8 +305,7 @@ proc route_local {before drc_report} {
   set resets [llength [lsearch -all [dict values $reset_nets] 1]]
   puts "fix: [llength $changed] instances new, resized or moved, [llength $nets] nets lose their wires, $guides local guides,\
     and $resets reset nets are routed again"
-  detailed_route_retried $drc_report
-  return [list $changed $nets [drc_markers $drc_report]]
+  return [list $changed $nets $resets]
 }
 
 # EXTRACTED PARASITICS
@@ -339,21 +342,7 @@ if {$corner eq $slow_corner} {
   repair_timing -hold -hold_margin 0.02
   set_case_analysis 0 [get_ports scan_en]
 }
+lassign [prepare_local $before] changed nets resets
+puts $report "instances new, resized or moved: [llength $changed]; nets with changed pins, to route again: [llength $nets]; reset nets routed again with them: $resets"
 close $report
-lassign [route_local $before $report_dir/fix_${corner}_drc.rpt] changed nets markers
-
-# REPORTS
-set antennas [check_antennas -report_file $report_dir/fix_${corner}_antennas.txt]
-set routed_db [file dirname $::env(STAGE_OUTPUT)]/fix_$corner.odb
-write_db $routed_db
-file delete $spef
-read_extracted $routed_db $spef
-file delete $routed_db
-report_stage fix_$corner
-report_fix fix_$corner
-set report [open $report_dir/fix_$corner.txt a]
-puts $report "instances new, resized or moved: [llength $changed]; nets routed again: [llength $nets]"
-puts $report "DRC markers after detailed routing: $markers"
-puts $report "nets breaking antenna rules: $antennas"
-close $report
-puts "fix: [llength $changed] instances changed, $markers DRC markers, $antennas antenna nets"
+puts "fix: [llength $changed] instances changed, [llength $nets] nets and $resets reset nets to route"
