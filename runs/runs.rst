@@ -760,3 +760,124 @@ not reach that figure.
      - -
      - -
      - ``s4_signoff_f3_repair.rst``
+   * - S5
+     - 665dc03, clean clone of b4a77b8 with F3's build folder; make repair (scan_en free in its repair_design) and make final at 8 threads; sign-off at b4a77b8
+     - sign-off: SIGNOFF OPEN (25 passed; open antenna 403, slack, clocks, electrical, record); clock check 0.614 ns; slew at ss 221 pins (S4 880)
+     - -0.216 (22 endpoints, merge loop)
+     - -1.58
+     - 328 on sign-off's parasitics, 2,336 instances on their paths (budget 1,892)
+     - +0.021
+     - 0
+     - 0
+     - 72,194
+     - ``s5_signoff_repair.rst``
+   * - E5
+     - 665dc03, F3's repaired database; skew, slew, setup and antenna edits routed as the ECO rounds route (changed nets, 8,625 beside them, incremental global route)
+     - detailed routing's first iteration: 107,284 violations (a full route's count); stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 107,284 after the first iteration
+     - -
+     - ``e5_e9_post_route_fix.rst``
+   * - E6
+     - 665dc03, F3's repaired database; E5's edits, full route with 2,114 unchanged clock nets held as fixed wiring
+     - stopped by DRT-1231 on 126 pins in four attempts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``e5_e9_post_route_fix.rst``
+   * - E7
+     - 665dc03, F3's repaired database; 488 diodes at antenna gates that no diffusion joins, their 358 nets routed without a global route
+     - 8,583 violations after the first iteration (after three DRT-1231 attempts); stopped for F5
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 8,583 after the first iteration
+     - -
+     - ``e5_e9_post_route_fix.rst``
+   * - E8
+     - 665dc03, F3's repaired database; fix stage of aeee7d4 by hand at 4 threads
+     - ss session's detailed routing stalled: 11,589 to 4,930 violations in ten iterations; stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4,930 after ten iterations
+     - -
+     - ``e5_e9_post_route_fix.rst``
+   * - E9
+     - 665dc03, F3's repaired database; E8's edits with four reset nets unrouted beforehand, routing stopped after four iterations for its marker report
+     - 7,054, 1,623, 1,450 and 714 violations; 307 of the 714 markers on four antenna nets whose local guides crossed SRAMs, 51 on a clock leaf's strip along a met4 strap
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 714 after four iterations
+     - -
+     - ``e5_e9_post_route_fix.rst``
+   * - E9m
+     - 665dc03, E9's database after four iterations (714 markers), the flow's extraction at ss
+     - measurement only: core_clk 0.462 ns (F3 0.586), 24 antenna nets (F3 385); indicative, since markers remain
+     - +0.059 flow's extraction
+     - 0
+     - -
+     - +0.265 (ss)
+     - -
+     - 714
+     - -
+     - ``e5_e9_post_route_fix.rst``
+   * - F5
+     - 665dc03, clean clone of aeee7d4 with S5's build folder, make fix at 8 threads
+     - fix stage's slow session: 17,245 to 10,039 violations after three DRT-1231 retries in one session; stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 10,039 after four iterations
+     - -
+     - ``e5_e9_post_route_fix.rst``
+   * - F6
+     - 665dc03, clean clone of e890c61 (reset nets unrouted beforehand) with S5's build folder
+     - stopped before routing for the guide change of 94c8cc2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``e5_e9_post_route_fix.rst``
+   * - F7
+     - 665dc03, clean clone of 94c8cc2 with S5's build folder, make fix at 8 threads
+     - fix stage's slow session: one DRT-1231 retry in the same session, then 14,096 to 4,739 violations in seven iterations; stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4,739 after seven iterations
+     - -
+     - ``e5_e9_post_route_fix.rst``
+   * - F8
+     - 665dc03, clean clone of f1d1016 (route sessions of their own) with S5's build folder, make fix final at 8 threads
+     - fix stage's slow session: second route session 9,449 to 16 violations in 28 iterations (see the record for the end)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 16 after 28 iterations
+     - -
+     - ``e5_e9_post_route_fix.rst``

@@ -15,50 +15,49 @@ timing ECO on the routed database.
 
 Figures name their run (records in `runs/`) and the commit they come from. Timing is sign-off's,
 on extracted parasitics with 5% derates, where the run reached sign-off; otherwise the stage is
-named. S4 is the last sign-off (SIGNOFF OPEN, not signed off: nothing fails outside a row of
+named. S5 is the last sign-off (SIGNOFF OPEN, not signed off: nothing fails outside a row of
 `signoff/pending`). It reads run F3's database, which `make` built at 8 threads from an empty
 build folder in a clean clone of 644eb32 through synthesis, placement, the tree, global and
-detailed routing, the post-route repair and the finish (RTL 665dc03, the merger mapped apart,
-the channel's west mouths blocked at placement). S3 is the sign-off of the same route before the
-post-route repair. S1 (RTL c9639ee, J3's route) was the sign-off before, and R7 the last of the
-frozen RTL (b5c0ece). Since c395ec6 the post-route repair frees scan_en during its slew repair (trial T1 in
-`runs/s4_signoff_f3_repair.rst`); the flow of b51f2fc differs from 644eb32 only there, and has
-not been run end to end. Freeing it in the global-route stage too raised core_clk's skew on
-the estimate (trial G3), so that stage and the route stage keep it held. Three rounds of the
-post-route repair's skew step (trial R2, `runs/f3_full_flow.rst`) did not hold after the fresh
-route and were taken out again (603092b).
+detailed routing and the antenna report (RTL 665dc03, the merger mapped apart, the channel's west
+mouths blocked at placement), with the post-route repair and the finish run again at b4a77b8,
+whose repair frees scan_en during its slew repair (`runs/s5_signoff_repair.rst`). S4 is the
+sign-off of F3's own repair (644eb32), S3 of the same route before any repair, S1 (RTL c9639ee,
+J3's route) the sign-off before, and R7 the last of the frozen RTL (b5c0ece). Since aeee7d4 a
+fix stage (`make fix`) follows the post-route repair and makes the last edits on the routed
+database with only the changed nets routed again; it has not yet run to the end
+(`runs/e5_e9_post_route_fix.rst`).
 
 | target | specification | base revision, 12.5 ns | ECO revision, 12.0 ns |
 |---|---|---|---|
-| setup at ss | met | sign-off: -0.157 ns, 9 endpoints, TNS -0.70 ns, worst from the merger's newest end into index group 3's slot search (S4, 644eb32). Before the post-route repair: -0.383 ns, 74 endpoints (S3). S1 (RTL c9639ee): -0.870 ns, 581 endpoints, merge loop worst. R7 (b5c0ece): -1.743 ns, 1,772 endpoints. At placement with ideal clocks: -0.054 ns, 1 endpoint (F3); the merge loop meets 12.0 ns by 1.067 ns (P12, f02a48c) | not started. S4 at 12.0 ns (`make eco-set`): see the 12.0 ns failing set under Status |
-| hold, every corner | 0.05 ns uncertainty | sign-off: +0.023 ns at ff, +0.325 ns at ss, met in every mode and corner (S4). S3 +0.036 ns, S1 +0.032 ns; R7 -0.704 ns | not started |
-| core_clk skew | at most 0.50 ns at ss (plan) | clock check on S4's final database: 0.586 ns at ss (4.085 to 4.671 ns), fails; sign-off's figure 0.588 ns. S3 0.697 ns, S1 0.713 ns, R7 1.65 ns. Trial R2 (three rounds of the repair's skew step): 0.461 ns on the step's parasitics, 0.581 ns after the fresh route | frozen with the base |
-| clock tree, sign-off | clock-pin slew 150 ps at tt, port registers within 0.5 ns | 10 pins over 150 ps, worst 288.9 ps; port registers within the window, 0.397 ns (S4). S1 31 pins; R7 135 pins | frozen with the base |
-| link rate, sustained | 1000 words per 1000 cycles | 1000 (sign-off bench `workload`, S4, RTL 665dc03) | same RTL |
-| fragment latency | at most 6 cycles | 5 (sign-off bench `latency`, S4) | same RTL |
-| request latency | at most 11 cycles | 11 (sign-off bench `latency`, S4) | same RTL |
+| setup at ss | met | sign-off: -0.216 ns, 22 endpoints, TNS -1.58 ns, worst in the merge loop, `u_ingress.window_before` to `u_merger.table_tail` (S5, b4a77b8). F3's own repair: -0.157 ns, 9 endpoints, TNS -0.70 ns, worst from the merger's newest end into index group 3's slot search (S4, 644eb32). Before the post-route repair: -0.383 ns, 74 endpoints (S3). S1 (RTL c9639ee): -0.870 ns, 581 endpoints, merge loop worst. R7 (b5c0ece): -1.743 ns, 1,772 endpoints. At placement with ideal clocks: -0.054 ns, 1 endpoint (F3); the merge loop meets 12.0 ns by 1.067 ns (P12, f02a48c) | not started. S5 at 12.0 ns (`make eco-set`): see the 12.0 ns failing set under Status |
+| hold, every corner | 0.05 ns uncertainty | sign-off: +0.021 ns at ff, +0.094 ns at tt, +0.287 ns at ss, met in every mode and corner (S5). S4 +0.023 ns. S3 +0.036 ns, S1 +0.032 ns; R7 -0.704 ns | not started |
+| core_clk skew | at most 0.50 ns at ss (plan) | clock check on S5's final database: 0.614 ns at ss (4.047 to 4.661 ns), fails; sign-off's figure 0.615 ns. S4 0.586 ns, S3 0.697 ns, S1 0.713 ns, R7 1.65 ns. Trial R2 (three rounds of the repair's skew step): 0.461 ns on the step's parasitics, 0.581 ns after the fresh route | frozen with the base |
+| clock tree, sign-off | clock-pin slew 150 ps at tt, port registers within 0.5 ns | 10 pins over 150 ps, worst 266.2 ps, all on one leaf net routed on met1 and met2; port registers within the window, 0.405 ns (S5). S4 10 pins, worst 288.9 ps; S1 31 pins; R7 135 pins | frozen with the base |
+| link rate, sustained | 1000 words per 1000 cycles | 1000 (sign-off bench `workload`, S5, RTL 665dc03) | same RTL |
+| fragment latency | at most 6 cycles | 5 (sign-off bench `latency`, S5) | same RTL |
+| request latency | at most 11 cycles | 11 (sign-off bench `latency`, S5) | same RTL |
 | open-window table | 8 to 16 entries | 8 windows in 8 places (merge run capacity case, cdd2796) | same RTL |
 | die outline | frozen at RTL freeze, at most 5,679,000 um2 | 2911.80 x 1950.24 um (5,678,709 um2), 45.95% starting utilization (R8) | same outline |
 | size | 74,000 cells (locked ceiling) | 72,194 cells in sign-off's count, 94,577 placed with the tree, buffers and taps, 54.9% utilization (S4); 72,202 in synthesis (F3, P12) | not started |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (sign-off mutants check, S4) | same RTL |
-| line and branch coverage | 90% | 100% of lines, 99.4% of branches (S4) | same RTL |
-| routing | no overflow, no violation | 0 violations after 22 iterations of the post-route repair's fresh route, DRC and LVS pass at sign-off (S4); the route stage's detailed route reached 0 after 23 iterations in 68 minutes (F3). F2 without the west mouths' blockages: 985 violations after 16 iterations, ended unfinished. Layers: 67% of the wire on met1 and met2, 5.5% on met4 (S4) | not started |
-| antennas | no violation | 385 nets (S4); 452 before the post-route repair (S3); S1 520, R7 540 | not started |
-| slew and capacitance | Liberty's and 0.75 ns | 880 pins over in slew at ss, 96 at tt, 46 at ff, 660 of those at ss on the scan-enable network; 1 over capacitance, 32.67 fF on queue SRAM 0's dout1[5] (S4). S3 844 and none; S1 1,167 and 6 | not started |
-| static IR drop | 3% per rail, each SRAM at 3 mW | 0.51% (9.2 mV, S4). S1 0.58% | not started |
-| power on the workload | | 145.11 mW at tt (S4). S1 156.55 mW | not started |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (sign-off mutants check, S5) | same RTL |
+| line and branch coverage | 90% | 100% of lines, 99.4% of branches (S5) | same RTL |
+| routing | no overflow, no violation | DRC and LVS pass at sign-off (S5, S4); the post-route repair's fresh route reached 0 violations after 22 iterations (F3); the route stage's detailed route reached 0 after 23 iterations in 68 minutes (F3). F2 without the west mouths' blockages: 985 violations after 16 iterations, ended unfinished. Layers: 67.4% of the wire on met1 and met2, 5.6% on met4 (S5) | not started |
+| antennas | no violation | 403 nets (S5); 385 (S4); 452 before the post-route repair (S3); S1 520, R7 540 | not started |
+| slew and capacitance | Liberty's and 0.75 ns | 221 pins over in slew at ss, 13 at tt, 5 at ff; 1 over capacitance, 34.9 fF on queue SRAM 0's dout1[5] (S5). S4 with scan_en held in the repair: 880, 96 and 46 (660 of those at ss on the scan-enable network) and 1 at 32.67 fF; S3 844 and none; S1 1,167 and 6 | not started |
+| static IR drop | 3% per rail, each SRAM at 3 mW | 0.51% (9.18 mV, S5). S4 0.51%, S1 0.58% | not started |
+| power on the workload | | 145.10 mW at tt (S5). S4 145.11 mW, S1 156.55 mW | not started |
 | change budget | at most 2% of instances | | not started (the check fails on its bad input, `make eco-budget-bad`) |
 
 ## Status
 
 Nothing is signed off, and release 1.0 has not been made. The base revision does not yet close
-at 12.5 ns. Its last sign-off (S4, on the flow's own routed and repaired database of 644eb32)
-ends SIGNOFF OPEN: setup misses by 0.157 ns on 9 endpoints, and antenna (385 nets), slew (880
-pins at ss), capacitance (1 pin), clock-pin slew (10 pins) and the record stay open, each listed
-in `signoff/pending` with its figure. Hold, port skew, DRC, LVS, routing, IR drop, power,
-equivalence, the benches, mutants and coverage pass. Of the project's own checks on S4's final
-database, the scan shift and four-state checks pass and the clock check fails (core_clk skew
-0.586 ns at ss).
+at 12.5 ns. Its last sign-off (S5, on F3's routed database with the post-route repair of
+b4a77b8) ends SIGNOFF OPEN: setup misses by 0.216 ns on 22 endpoints, and antenna (403 nets),
+slew (221 pins at ss), capacitance (1 pin), clock-pin slew (10 pins) and the record stay open,
+each listed in `signoff/pending` with its figure. Hold, port skew, DRC, LVS, routing, IR drop,
+power, equivalence, the benches, mutants and coverage pass. Of the project's own checks on S5's
+final database, the scan shift and four-state checks pass and the clock check fails (core_clk
+skew 0.614 ns at ss).
 
 The machine was replaced after runs F2 and P15, whose databases were lost, and every database
 was rebuilt from committed files: run F3 built every stage with `make` at 8 threads from an
@@ -164,53 +163,66 @@ Closed since R7:
 
 Open:
 
-- Setup misses 12.5 ns by 0.157 ns on 9 endpoints at sign-off (S4), from the merger's newest end
-  into index group 3's slot search (`lower_first`, `lower_any`); the merge loop no longer fails.
-  Before the post-route repair the same route read -0.383 ns on 74 endpoints (S3), and S1
-  (RTL c9639ee) -0.870 ns on 581 endpoints in the merge loop. At 12.0 ns on S4's slow-corner
-  parasitics (`make eco-set`), 344 endpoints fail (-0.657 ns, TNS -65.8 ns), with 2,446
-  instances on their worst paths against the ECO's budget of 1,891 (2% of 94,585); S3 555
-  endpoints and 2,985 instances, S1 1,277 and 5,122.
-- Routing a change on a routed database converges only as a full route. The post-route repair
-  therefore routes the whole block again from a fresh global route once its repairs are made
-  (trial M6, below). Routing only the changed nets, with the router keeping the routed ones,
-  stalled at about 27,000 violations on J3's database (M4); with the nets beside the changed
-  cells routed again too it rose from 112,196 to 195,758 violations at the fifth iteration
-  (M5); with every other net held as fixed wiring it converged slowly (J5). The ECO rounds
-  still route only their changes and the nets beside them: on S1's database a first round at
-  12.0 ns (E4, 704 instances changed) had 73,618 violations after six iterations when it was
-  stopped, so no ECO round has been routed to the end. Every detailed route on J3's and S1's
-  databases first stops three times with DRT-1231 on RESET_B pins of three reset nets that no
-  change touched; the retry takes the named net's wires off and runs again (about 4 minutes
-  each).
-- Antennas: 385 nets break a rule on S4's database. The post-route repair gives larger gates
-  once more from the check of the routed database (F3: 189 buffers made buf_16, 380 buf_12
-  added) and routes the block again, which lays new wires; a second round would need another
-  route and is not made. Nets whose gate is already a buf_16 need a repeater along the wire,
-  which no stage adds yet.
-- core_clk skew is 0.586 ns at ss on S4's final database against the plan's 0.50 ns, so the
-  clock check fails (S3 0.697 ns before the post-route repair, S1 0.713 ns). The latest leaves
-  (4.64 to 4.67 ns on S3) are index SRAMs 0 and 2's port-0 capture registers, the ingress tick
-  registers and index groups 2 and 3; the earliest (3.97 to 4.02 ns) are index groups 2 and 3's
-  cursors and counters and crossbar link 0's lanes, a few hundred microns away behind other
-  branches. The repair's skew step delayed 456 leaves in one round, which reached only
-  4.100 to 4.666 ns on its estimate, since one clkbuf_2 adds about 0.13 ns; with up to three
-  rounds (trial R2 on F3's database) it reached 4.205 to 4.666 ns, 0.461 ns, but after the
-  fresh route the clock check read 4.072 to 4.653 ns, 0.581 ns, so the rounds were taken out
-  again (603092b). The likely cause, not yet measured, is that the fresh route lays the tree's
-  nets again; balancing after the route, with only the changed clock nets routed again, is the
-  next attempt.
-- The layer item is not met: on S4's route 67% of the wire lies on met1 and met2 and 5.5% on met4.
-- Slew is over 0.75 ns on 880 pins at ss (S4), 660 of them SCE pins of the scan-enable network:
-  the global-route, route and repair stages ran repair_design with scan_en held at 0 by the
-  functional constraints, and the resizer leaves a constant net alone. On S4's database with
-  sign-off's parasitics, repair_design with scan_en free left 116 pins over against 699 with it
-  held (trial T1), with core_clk's arrivals unchanged (T1b). The post-route repair frees it
-  since c395ec6 (flow of b51f2fc), which has not been run end to end. In the global-route stage, freeing it found only 20 more violations
-  and raised core_clk's skew on the estimate from 0.450 to 0.556 ns (G3), so it stays held
-  there and in the route stage. Most of
-  the rest are the inputs of antenna gates (buf_12, buf_16) at the end of long wires. One SRAM
-  output (queue SRAM 0's dout1[5]) is 5 fF over its capacitance limit after the fresh route.
+- Setup misses 12.5 ns by 0.216 ns on 22 endpoints at sign-off (S5), in the merge loop
+  (`u_ingress.window_before` to `u_merger.table_tail`); F3's own repair had left -0.157 ns on 9
+  endpoints from the merger's newest end into index group 3's slot search (S4), and the same
+  route before any repair -0.383 ns on 74 (S3). S1 (RTL c9639ee) -0.870 ns on 581 endpoints. At
+  12.0 ns on S5's slow-corner parasitics (`make eco-set`), 328 endpoints fail (-0.716 ns, TNS
+  -68.7 ns), with 2,336 instances on their worst paths against the ECO's budget of 1,892 (2% of
+  94,600); S4 344 endpoints and 2,446 instances, S3 555 and 2,985, S1 1,277 and 5,122.
+- The post-route repair's full route undoes part of what the repair fixed before it: on S5 the
+  skew step's 0.566 ns on its estimate came out at 0.614 ns, and the antenna gates were met by
+  403 violations elsewhere. The fix stage (`make fix`, aeee7d4 to f1d1016) makes the last edits
+  after that route and routes only the changed nets, on their stored guides and local ones,
+  without a global route: delays at core_clk's early leaves, sizing for setup, slow clock leaves
+  moved to met3 and met4, a diode at each antenna gate that no diffusion joins (96% of S4's
+  violations, where a diode raises the limit from 400 to about 2,774) and larger gates at the
+  others, and hold at ff. Trials E5 to E9 and runs F5 to F7 found how: routing the changed nets'
+  neighbours with an incremental global route gave a full route's count (E5), holding the tree's
+  wires stopped the router (E6), and a retry after DRT-1231 in the same session left the route
+  stalled near 4,700 violations (E8, F7), where a fresh session converges (E9). Measured on
+  E9's database after four iterations (714 markers left, so indicative only), the local route
+  keeps what the edits fixed: core_clk skew 0.462 ns at ss against F3's 0.586 ns, setup met on
+  the flow's extraction, 24 antenna nets against 385. Run F8 runs the stage of f1d1016 on S5's
+  database (`runs/e5_e9_post_route_fix.rst`); its slow session's route was at 16 violations
+  after 28 iterations when this was written, so no sign-off of the fix stage exists yet.
+- Routing a change on a routed database: the post-route repair routes the whole block again
+  from a fresh global route once its repairs are made (trial M6). Routing only the changed nets
+  stalled on J3's and S1's databases (M4, M5, J5, E4), before the west mouths were blocked at
+  placement. On F3's database the fix stage's route converged where its first attempt ran in a
+  session of its own (E9: 7,054 to 714 violations in four iterations), and stalled where a
+  DRT-1231 retry ran in the same session (E8, F7). Every such route stops with DRT-1231 on a few
+  pins (RESET_B pins of reset nets on F3's and S5's databases, and one mux select); the fix stage
+  therefore routes every reset net again and retries in a new session. The ECO rounds still use
+  the older routing of their changes and their neighbours with an incremental global route, and
+  no ECO round has been routed to the end.
+- Antennas: 403 nets break a rule on S5's database (S4 385). The post-route repair gives larger
+  gates from the check of the routed database (S5: 189 buffers made buf_16, 375 buf_12 added) and
+  routes the block again, which lays new wires with new violations. In S4's report 494 of the
+  516 violations are ratios against 400, on a gate whose piece of wire no diffusion joins at that
+  layer (325 of them on nets with a jumper under 5 um on the layer above, so the route stage's
+  jumpers, meant to cut the wire near the gate, often cut it near the driver); a diode at the
+  gate raises that limit to about 2,774. The fix stage adds those diodes and routes only their
+  nets; the earlier reading that a diode adds only 6% holds for the other 22, where the driver's
+  diffusion already counts.
+- core_clk skew is 0.614 ns at ss on S5's final database against the plan's 0.50 ns, so the
+  clock check fails (S4 0.586 ns, S3 0.697 ns before any repair, S1 0.713 ns). The repair's skew
+  step balances on the extracted wires and its full route then lays the tree's nets anew: on
+  S5 its 456 delays gave 0.566 ns on its estimate and 0.614 ns after the route, and with three
+  rounds (R2) 0.461 and 0.581 ns. The fix stage balances after that route (169 delays on S5's
+  database, 0.464 ns on its estimate) and routes only the changed nets. Holding the tree's wires
+  through a full route stopped the router with DRT-1231 on 126 pins (E6).
+- The layer item is not met: on S5's route 67.4% of the wire lies on met1 and met2 and 5.6% on met4
+  (S4 67%, 5.5%). Nets that the tree's balancing steps made after the tree route as signals, on
+  met1 and met2: one of them, 1,050 um long, gives every register clock pin over 150 ps at tt.
+- Slew is over 0.75 ns on 221 pins at ss, 13 at tt and 5 at ff (S5), worst 2.142 ns. The
+  post-route repair now frees scan_en during repair_design (c395ec6): S4, with it held, had 880
+  pins at ss, 660 of them SCE pins of the scan-enable network, since the resizer leaves a
+  constant net alone (trials T1, T1b). In the global-route stage, freeing it found only 20 more
+  violations and raised core_clk's skew on the estimate from 0.450 to 0.556 ns (G3), so it stays
+  held there and in the route stage. One SRAM output (queue SRAM 0's dout1[5]) is over its
+  capacitance limit after the repair's full route (34.9 fF against 27.56 fF on S5); no stage
+  puts a buffer at an SRAM output after routing.
 - With 665dc03 and the full mapping the tree builder made a later tree than for c9639ee:
   core_clk's insertion delay at ss after the tree was 4.726 to 5.312 ns with 0.586 ns of skew,
   against 4.130 to 4.474 ns and 0.344 ns (P10 against F1). With the merger mapped apart it was
