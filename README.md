@@ -9,7 +9,7 @@ returned fragments with a header, the departure time and a CRC-32 onto four 32-b
 implemented flat in sky130hd at 80 MHz (12.5 ns); the next stepping reaches 83.3 MHz (12.0 ns) by
 timing ECO on the routed database.
 
-![routed layout, signal wiring on met1 to met4 (run S4, F3 at 644eb32)](runs/layout.png)
+![routed layout, signal wiring on met1 to met4 (run S5: F3's route, post-route repair of b4a77b8)](runs/layout.png)
 
 ## Targets and results
 
