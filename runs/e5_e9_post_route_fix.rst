@@ -136,5 +136,25 @@ leaves; 541 diodes and 31 sinks for larger gates; 749 instances, 791 nets, 316 r
 first route session stopped with DRT-1231 on ``_086815_/S0`` (net41448) in its first iteration,
 and the second, in a new session from the edited database with that net unrouted, went 9,449,
 1,617, 1,222, 311, 179, 131, 92, 58, 58, 21, 21, 21, 21, 21, 48, 32, 30, 25, 20, 20, 20, 20,
-32, 25, 25, 18, 18 and 16 violations in its first 28 iterations, the last ones about two minutes
-each.
+32, 25, 25, 18, 18, 16, 16, 6, 6, 6, 3, 3, 3, 3, 3 and then 1 (a short on met2) from the 38th
+iteration to the 47th. From about the 40th iteration on the router worked on one thread, 8 to 10
+minutes an iteration, and F8 was stopped at its 49th iteration when the work landed, 1 hour 50
+minutes after the fix stage started. The router writes the database only when it ends, so the
+slow session's result was never written: its fast session, the finish and a sign-off of the fix
+stage were not reached, and the trial figures of E9 are the only measured ones. A sign-off of the
+slow session's result alone (S6) was set up to start when F8 reached its fast session, and was
+stopped unrun with it.
+
+What it shows, and what comes next
+----------------------------------
+
+- Routing only the changed nets converges on the block when each attempt starts in a fresh
+  session, and it keeps what the edits fixed (E9 measured). The last one to twenty markers are
+  slow: the router's later iterations take one marker at a time on one thread. The next step is
+  a cap on the router's iterations in flow/fix_route.tcl with a further session that routes the
+  nets at the remaining markers again, as the stage already does after DRT-1231.
+- Every route on these databases stops once with DRT-1231 on a pin that the stage cannot know in
+  advance (a mux select on S5's database after the reset nets were unrouted); a retry costs one
+  route session's pin access and first iteration, about 7 minutes at 8 threads.
+- The fix stage repairs no slew and buffers no SRAM output; S5's 221 slew pins and the one pin
+  over capacitance stay for it to take up.

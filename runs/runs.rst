@@ -872,12 +872,12 @@ not reach that figure.
      - ``e5_e9_post_route_fix.rst``
    * - F8
      - 665dc03, clean clone of f1d1016 (route sessions of their own) with S5's build folder, make fix final at 8 threads
-     - fix stage's slow session: second route session 9,449 to 16 violations in 28 iterations (see the record for the end)
+     - fix stage's slow session: second route session 9,449 violations after the first iteration, 1 (a met2 short) from the 38th to the 47th; stopped at landing in the 49th, no database written
      - -
      - -
      - -
      - -
      - -
-     - 16 after 28 iterations
+     - 1 after 47 iterations
      - -
      - ``e5_e9_post_route_fix.rst``

@@ -183,9 +183,12 @@ Open:
   stalled near 4,700 violations (E8, F7), where a fresh session converges (E9). Measured on
   E9's database after four iterations (714 markers left, so indicative only), the local route
   keeps what the edits fixed: core_clk skew 0.462 ns at ss against F3's 0.586 ns, setup met on
-  the flow's extraction, 24 antenna nets against 385. Run F8 runs the stage of f1d1016 on S5's
-  database (`runs/e5_e9_post_route_fix.rst`); its slow session's route was at 16 violations
-  after 28 iterations when this was written, so no sign-off of the fix stage exists yet.
+  the flow's extraction, 24 antenna nets against 385. Run F8, the stage of f1d1016 on S5's
+  database, routed its slow session from 9,449 violations after the first iteration to 1 (a met2
+  short) after the 38th, but the router's later iterations ran on one thread, 8 to 10 minutes
+  each, and F8 was stopped at its 49th iteration unwritten (`runs/e5_e9_post_route_fix.rst`).
+  No sign-off of the fix stage exists yet; the next step is a cap on the router's iterations
+  with a fresh session for the nets at the remaining markers.
 - Routing a change on a routed database: the post-route repair routes the whole block again
   from a fresh global route once its repairs are made (trial M6). Routing only the changed nets
   stalled on J3's and S1's databases (M4, M5, J5, E4), before the west mouths were blocked at
@@ -356,7 +359,7 @@ the sky130hd platform files of OpenROAD-flow-scripts in `$FLOW_HOME`, and the si
 | `make signoff-eco` | the ECO database, its hand-off views, `signoff run signoff/drr_eco.toml`, the change budget and the scan and clock checks on it |
 | `make views`, `make eco-views` | hand-off views of the base and the ECO revision: GDS, LEF, netlist, Liberty and SPEF at ss, tt and ff, SDC for each mode |
 | `make eco-budget-bad` | the change budget check on a database with 3% of its cells resized, which must fail |
-| `make global-route`, `make route`, `make antennas`, `make repair` | global routing with hold repaired one corner at a time; larger gates at antenna sinks with a fresh global route, jumpers and detailed routing; an antenna report on the routed database; the post-route repair on extracted parasitics, one corner a session, with one routing pass |
+| `make global-route`, `make route`, `make antennas`, `make repair`, `make fix` | global routing with hold repaired one corner at a time; larger gates at antenna sinks with a fresh global route, jumpers and detailed routing; an antenna report on the routed database; the post-route repair on extracted parasitics, one corner a session, with one routing pass; the fix stage, whose edits (skew delays, sizing, clock leaves on met3 and met4, antenna diodes and gates, hold) route only the changed nets, in route sessions of their own (not yet run to the end) |
 | `make eco-set` | the endpoints that would fail at 12.0 ns on sign-off's slow-corner parasitics, and the instances on their paths against 2% |
 | `make picture` | `runs/layout.png` from the final database |
 | `make picture-merger` | the merge loop's and the page index's registers over the macros, from the placed database |
