@@ -6,6 +6,15 @@
 # route stalled: run F7 went from 14,096 violations after the first iteration to 4,739 after the
 # seventh after one such retry, E8 likewise near 4,900, while E9 with the same kind of edits and
 # no retry went from 7,054 to 714 in four iterations.
+#
+# The router stops after FIX_ROUTE_ITERATIONS iterations. Where markers remain, the session
+# writes its database to FIX_ROUTE_PARTIAL, names the markers' nets in FIX_ROUTE_NETS and exits
+# with status 4, and the make rule routes those nets again in a new session from that database.
+# Run F8's slow session had 1 marker left from its 38th iteration to its 49th, and from about the
+# 40th iteration on the router took 8 to 10 minutes an iteration on one thread. With
+# FIX_ROUTE_LAST set, the session writes its result whatever markers remain, and the stage's
+# report and sign-off count them. This cap and the new session for the markers' nets have not yet
+# been run.
 source flow/setup.tcl
 source flow/lib/flow.tcl
 source flow/route_changes.tcl
@@ -34,7 +43,8 @@ puts "fix route: [llength $named] nets named by earlier attempts lose their wire
 file delete $drc_report
 utl::teeStringBegin
 set start [clock seconds]
-set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+set iterations [expr {[info exists ::env(FIX_ROUTE_ITERATIONS)] ? $::env(FIX_ROUTE_ITERATIONS) : 40}]
+set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $iterations} message]
 set log [utl::teeStringEnd]
 if {$failed} {
   set failing {}
@@ -61,5 +71,28 @@ if {$failed} {
   puts "fix route: DRT-1231 on [llength [lsort -unique $failing]] nets, which the next attempt routes again"
   exit 3
 }
-puts "fix route: routed in [expr {[clock seconds] - $start}] s, [drc_markers $drc_report] markers"
+set markers [drc_markers $drc_report]
+puts "fix route: routed in [expr {[clock seconds] - $start}] s, $markers markers"
+if {$markers > 0 && !([info exists ::env(FIX_ROUTE_LAST)] && $::env(FIX_ROUTE_LAST) ne "")} {
+  set handle [open $drc_report]
+  set text [read $handle]
+  close $handle
+  set marked [lsort -unique [regexp -all -inline {net:[^ \t\n]+} $text]]
+  set marked [lmap item $marked {string range $item 4 end}]
+  set marked [lsearch -all -inline -not -regexp $marked {^(VPWR|VGND)$}]
+  if {![llength $marked]} {
+    puts stderr "fix route: $markers markers on no signal net"
+    exit 1
+  }
+  # The next session starts from this database, where the nets named before are routed, so the
+  # file names the markers' nets alone.
+  set handle [open $nets_file w]
+  foreach name $marked {
+    puts $handle $name
+  }
+  close $handle
+  write_db $::env(FIX_ROUTE_PARTIAL)
+  puts "fix route: $markers markers on [llength $marked] nets, which a new session routes again"
+  exit 4
+}
 write_db $::env(FIX_ROUTE_OUTPUT)

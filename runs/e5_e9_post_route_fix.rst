@@ -150,9 +150,13 @@ What it shows, and what comes next
 
 - Routing only the changed nets converges on the block when each attempt starts in a fresh
   session, and it keeps what the edits fixed (E9 measured). The last one to twenty markers are
-  slow: the router's later iterations take one marker at a time on one thread. The next step is
-  a cap on the router's iterations in flow/fix_route.tcl with a further session that routes the
-  nets at the remaining markers again, as the stage already does after DRT-1231.
+  slow: the router's later iterations take one marker at a time on one thread. After F8,
+  flow/fix_route.tcl caps the router at 40 iterations and, where markers remain, writes its
+  result and routes the markers' nets again in a new session from it (status 4 to the make
+  rule), as the stage already does after DRT-1231; the last of six sessions keeps what it
+  routed. The make rule's session loop was exercised with a stand-in for the router (statuses 3,
+  4, 4 and 0 gave the edited database twice, then each partial result, and ended at the fourth
+  session); the cap and the marker sessions themselves have not been run.
 - Every route on these databases stops once with DRT-1231 on a pin that the stage cannot know in
   advance (a mux select on S5's database after the reset nets were unrouted); a retry costs one
   route session's pin access and first iteration, about 7 minutes at 8 threads.

@@ -187,8 +187,9 @@ Open:
   database, routed its slow session from 9,449 violations after the first iteration to 1 (a met2
   short) after the 38th, but the router's later iterations ran on one thread, 8 to 10 minutes
   each, and F8 was stopped at its 49th iteration unwritten (`runs/e5_e9_post_route_fix.rst`).
-  No sign-off of the fix stage exists yet; the next step is a cap on the router's iterations
-  with a fresh session for the nets at the remaining markers.
+  No sign-off of the fix stage exists yet. Since F8 the stage caps the router at 40 iterations
+  and routes the nets at any remaining markers again in a new session from its result, up to six
+  sessions (flow/fix_route.tcl); that change has not yet been run.
 - Routing a change on a routed database: the post-route repair routes the whole block again
   from a fresh global route once its repairs are made (trial M6). Routing only the changed nets
   stalled on J3's and S1's databases (M4, M5, J5, E4), before the west mouths were blocked at
@@ -359,7 +360,7 @@ the sky130hd platform files of OpenROAD-flow-scripts in `$FLOW_HOME`, and the si
 | `make signoff-eco` | the ECO database, its hand-off views, `signoff run signoff/drr_eco.toml`, the change budget and the scan and clock checks on it |
 | `make views`, `make eco-views` | hand-off views of the base and the ECO revision: GDS, LEF, netlist, Liberty and SPEF at ss, tt and ff, SDC for each mode |
 | `make eco-budget-bad` | the change budget check on a database with 3% of its cells resized, which must fail |
-| `make global-route`, `make route`, `make antennas`, `make repair`, `make fix` | global routing with hold repaired one corner at a time; larger gates at antenna sinks with a fresh global route, jumpers and detailed routing; an antenna report on the routed database; the post-route repair on extracted parasitics, one corner a session, with one routing pass; the fix stage, whose edits (skew delays, sizing, clock leaves on met3 and met4, antenna diodes and gates, hold) route only the changed nets, in route sessions of their own (not yet run to the end) |
+| `make global-route`, `make route`, `make antennas`, `make repair`, `make fix` | global routing with hold repaired one corner at a time; larger gates at antenna sinks with a fresh global route, jumpers and detailed routing; an antenna report on the routed database; the post-route repair on extracted parasitics, one corner a session, with one routing pass; the fix stage, whose edits (skew delays, sizing, clock leaves on met3 and met4, antenna diodes and gates, hold) route only the changed nets, in route sessions of their own with the router capped at 40 iterations (not yet run to the end) |
 | `make eco-set` | the endpoints that would fail at 12.0 ns on sign-off's slow-corner parasitics, and the instances on their paths against 2% |
 | `make picture` | `runs/layout.png` from the final database |
 | `make picture-merger` | the merge loop's and the page index's registers over the macros, from the placed database |
