@@ -204,9 +204,10 @@ Open:
   gates from the check of the routed database (S5: 189 buffers made buf_16, 375 buf_12 added) and
   routes the block again, which lays new wires with new violations. In S4's report 494 of the
   516 violations are ratios against 400, on a gate whose piece of wire no diffusion joins at that
-  layer (325 of them on nets with a jumper under 5 um on the layer above, so the route stage's
-  jumpers, meant to cut the wire near the gate, often cut it near the driver); a diode at the
-  gate raises that limit to about 2,774. The fix stage adds those diodes and routes only their
+  layer (325 of them on nets with a piece under 5 um on the layer above, a jumper; on
+  net50662, read by hand, that jumper lies about 850 um from the gate, near the driver, and
+  leaves 690 um of met3 at the gate with no driver; the jumpers' places on the other nets were
+  not measured); a diode at the gate raises that limit to about 2,774. The fix stage adds those diodes and routes only their
   nets; the earlier reading that a diode adds only 6% holds for the other 22, where the driver's
   diffusion already counts.
 - core_clk skew is 0.614 ns at ss on S5's final database against the plan's 0.50 ns, so the
