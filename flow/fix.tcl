@@ -327,6 +327,19 @@ if {$corner eq $slow_corner} {
   # Setup: sizing and pin swaps only, so that every change stays local.
   repair_timing -setup -setup_margin 0.17 -sequence sizeup,swap -skip_last_gasp
 
+  # Slew and capacitance, with scan_en and test_mode free, since the resizer leaves a net under
+  # a constant case alone. The post-route repair's own repair_design is followed by its full
+  # route, which lays new wires: on S5's final database 221 pins were over 0.75 ns at ss (the
+  # SCE pins of a scan-enable branch, the test_mode port's net through three antenna buf_12 to
+  # the reset bypass muxes at 1.66 to 2.14 ns, and others), and queue SRAM 0's dout1[5] was over
+  # its capacitance limit at 34.9 fF. Here the new buffers' nets are routed locally and the
+  # others keep their wires.
+  set design_before [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  puts $report "pins over slew and capacitance before repair_design: $design_before; after, estimated: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
+
   # Clock leaves over the slew limit, at 0.18 ns at ss (about 0.15 ns at tt on S4).
   set leaves [clock_leaves_up 0.18]
   puts $report "clock leaves moved to the upper layers: [llength $leaves]"
