@@ -255,18 +255,15 @@ $(BUILD)/5_repair.odb: $(STAMPS)/repair
 	mv -f $@.tmp $@
 
 # Post-route fix on extracted wires, one corner at a time, each routing only the nets that it
-# changed: the slow corner's session delays core_clk's early leaves, resizes for setup, moves
-# slow clock leaves to the upper layers and puts diodes or larger gates at the antenna sinks; the
-# fast corner's session repairs hold. For each corner, flow/fix.tcl edits and writes the edited
-# database, flow/fix_route.tcl routes it, starting again in a new session from the edited
-# database while a route stops with DRT-1231 (status 3), and from its own result with the
-# markers' nets unrouted where markers remain after its capped iterations (status 4), up to six
-# sessions, the last of which keeps what it routed, and flow/fix_report.tcl reports on the
-# result. The cap and the marker sessions have not yet been run.
+# changed: the slow corner's session delays core_clk's early leaves, resizes for setup, repairs
+# slew and capacitance, moves slow clock leaves to the upper layers and puts diodes or larger
+# gates at the antenna sinks; the fast corner's session repairs hold. For each corner,
+# flow/fix.tcl edits and writes the edited database, flow/route_local.sh routes it in sessions
+# of flow/fix_route.tcl, and flow/fix_report.tcl reports on the result.
 FIX_CORNERS := ss_100C_1v60 ff_n40C_1v95
 
 $(STAMPS)/fix: FORCE $(BUILD)/5_repair.odb
-	$(call stamp,$(BUILD)/5_repair.odb flow/fix.tcl flow/fix_route.tcl flow/fix_report.tcl flow/route_changes.tcl flow/clock_skew.tcl flow/reroute.tcl flow/antenna_buffers.tcl flow/sram_antennas.tcl flow/route_layers.tcl $(LATE_INPUTS),$(PHYSICAL_SETTINGS) $(FIX_CORNERS))
+	$(call stamp,$(BUILD)/5_repair.odb flow/fix.tcl flow/local_edits.tcl flow/fix_route.tcl flow/route_local.sh flow/fix_report.tcl flow/route_changes.tcl flow/clock_skew.tcl flow/reroute.tcl flow/antenna_buffers.tcl flow/sram_antennas.tcl flow/route_layers.tcl $(LATE_INPUTS),$(PHYSICAL_SETTINGS) $(FIX_CORNERS))
 
 $(BUILD)/5_1_fix.odb: $(STAMPS)/fix
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -274,20 +271,8 @@ $(BUILD)/5_1_fix.odb: $(STAMPS)/fix
 	for corner in $(FIX_CORNERS); do \
 	  STAGE=fix FLOW_CORNER=$$corner STAGE_INPUT=$@.tmp STAGE_SDC= CLOCKED_SDC=$(FLOW_SDC) \
 	  STAGE_SCRIPTS=flow/fix.tcl STAGE_OUTPUT=$@.$$corner.edited $(OPENROAD) flow/lib/stage.tcl 2>&1 | tee $(LOGS)/fix_$$corner.log; \
-	  rm -f $@.$$corner.nets $@.$$corner.routed $@.$$corner.partial*; \
-	  input=$@.$$corner.edited; \
-	  for attempt in 1 2 3 4 5 6; do \
-	    status=0; last=; if [ $$attempt -eq 6 ]; then last=1; fi; \
-	    FLOW_CORNER=$$corner FIX_ROUTE_INPUT=$$input FIX_ROUTE_NETS=$@.$$corner.nets \
-	    FIX_ROUTE_OUTPUT=$@.$$corner.routed FIX_ROUTE_PARTIAL=$@.$$corner.partial$$attempt \
-	    FIX_DRC=$(REPORTS)/fix_$${corner}_drc.rpt FIX_ROUTE_LAST=$$last \
-	    $(OPENROAD) flow/fix_route.tcl 2>&1 | tee $(LOGS)/fix_route_$${corner}_$$attempt.log || status=$$?; \
-	    if [ $$status -eq 0 ]; then break; fi; \
-	    if [ $$status -eq 4 ]; then input=$@.$$corner.partial$$attempt; continue; fi; \
-	    if [ $$status -ne 3 ]; then echo "fix route: $$corner attempt $$attempt failed ($$status)" >&2; exit 1; fi; \
-	  done; \
-	  test -f $@.$$corner.routed || { echo "fix route: $$corner not routed after six attempts" >&2; exit 1; }; \
-	  rm -f $@.$$corner.partial*; \
+	  FLOW_CORNER=$$corner OPENROAD="$(OPENROAD)" flow/route_local.sh $@.$$corner.edited $@.$$corner.routed $@.$$corner \
+	    $(REPORTS)/fix_$${corner}_drc.rpt $(LOGS)/fix_route_$$corner; \
 	  STAGE=fix_report FLOW_CORNER=$$corner STAGE_INPUT=$@.$$corner.routed STAGE_SDC= CLOCKED_SDC=$(FLOW_SDC) \
 	  STAGE_SCRIPTS=flow/fix_report.tcl STAGE_OUTPUT= FIX_DRC=$(REPORTS)/fix_$${corner}_drc.rpt FIX_SPEF=$@.$$corner.spef \
 	  $(OPENROAD) flow/lib/stage.tcl 2>&1 | tee $(LOGS)/fix_report_$$corner.log; \

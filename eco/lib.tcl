@@ -9,6 +9,7 @@ proc eco_open {corner} {
     source flow/setup.tcl
     source flow/lib/flow.tcl
     source flow/route_changes.tcl
+    source flow/local_edits.tcl
     read_db $::env(ECO_INPUT)
     set_dont_use [dont_use_cells]
     source $platform_dir/setRC.tcl
@@ -37,17 +38,51 @@ proc eco_open {corner} {
   uplevel #0 {read_mode $::env(ECO_SDC)}
   eco_report "$::eco_corner before"
   set ::eco_before [layout_snapshot]
-
-  set_routing_layers -signal met1-met4 -clock met3-met4
-  set_global_routing_layer_adjustment met1 0.2
-  set_global_routing_layer_adjustment met2 0.05
-  set_global_routing_layer_adjustment met3 0.0
-  set_global_routing_layer_adjustment met4 0.0
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 }
 
-proc eco_legalize {} {
-  legalize_changes $::eco_before
+# A round's later sessions (antennas, finish) read a routed database without timing.
+proc eco_load {} {
+  set ::eco_start [clock seconds]
+  uplevel #0 {
+    source flow/setup.tcl
+    source flow/lib/flow.tcl
+    source flow/route_changes.tcl
+    source flow/local_edits.tcl
+    read_db $::env(ECO_INPUT)
+  }
+}
+
+# EDITED DATABASE
+# The edits are legalized with every other cell locked, their nets and the reset nets lose their
+# wires and the changed nets get local guides, as in the fix stage. flow/route_local.sh then
+# routes them in sessions of its own, without a global route: an incremental global route took
+# the wires off about 7,800 nets that the round never touched (trial E4), and routing the
+# changed nets' neighbours with it gave a full route's count of violations (trial E5).
+proc eco_edited {} {
+  set output $::env(ECO_OUTPUT)
+  eco_report "$::eco_corner after the edits, estimated"
+  lassign [prepare_local $::eco_before] changed nets resets
+  eco_write_nets $output/nets.txt $nets w
+  set report [open $output/edits.txt w]
+  puts $report "corner $::eco_corner, [llength $changed] instances new, resized or moved in this round, [llength $nets] nets with changed pins, $resets reset nets routed again"
+  close $report
+  write_db $output/edited.odb
+  puts [format "eco: edited in %d s" [expr {[clock seconds] - $::eco_start}]]
+}
+
+proc eco_write_nets {file nets mode} {
+  set handle [open $file $mode]
+  foreach name $nets {
+    puts $handle $name
+  }
+  close $handle
+}
+
+proc eco_read_nets {file} {
+  set handle [open $file]
+  set nets [split [string trim [read $handle]] \n]
+  close $handle
+  return $nets
 }
 
 # ANTENNAS
@@ -70,6 +105,9 @@ proc eco_antenna_nets {routed report} {
 }
 
 proc eco_add_diodes {nets} {
+  if {![info exists ::eco_diodes]} {
+    set ::eco_diodes 0
+  }
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
   set count 0
@@ -84,7 +122,8 @@ proc eco_add_diodes {nets} {
       if {$inst eq "NULL"} {
         error "antenna report names $pin, which is no instance pin"
       }
-      set diode [odb::dbInst_create $block $master eco_diode_[incr ::eco_diodes]]
+      while {[$block findInst eco_diode_[incr ::eco_diodes]] ne "NULL"} {}
+      set diode [odb::dbInst_create $block $master eco_diode_$::eco_diodes]
       $diode setLocation {*}[$inst getLocation]
       $diode setPlacementStatus PLACED
       [$diode findITerm DIODE] connect $net
@@ -95,32 +134,11 @@ proc eco_add_diodes {nets} {
   return $count
 }
 
-proc eco_finish {} {
+# FINISH
+# Fill, the supply connection and the round's outputs on the routed database.
+proc eco_finish {drc_reports} {
   set output $::env(ECO_OUTPUT)
-  set block [ord::get_db_block]
-  eco_report "$::eco_corner after the edits, estimated"
-
-  # PLACEMENT AND ROUTING
-  eco_legalize
-  lassign [route_changes $::eco_before $output/route_drc.rpt $output/congestion.rpt] insts nets
-
-  # ANTENNAS
-  # The diode nets are routed again with the diodes. An incremental global route here once took
-  # the wires off about 7,800 nets that the round never touched; the plain detailed route that
-  # follows routes such nets again.
-  set violating [eco_antenna_nets $nets $output/antennas.txt]
-  if {[dict size $violating]} {
-    puts "eco: [dict size $violating] routed nets break an antenna rule"
-    set ::eco_before [layout_snapshot]
-    set diodes [eco_add_diodes $violating]
-    eco_legalize
-    lassign [route_changes $::eco_before $output/route_drc_antennas.rpt $output/congestion_antennas.rpt] diode_insts diode_nets
-    set violating [eco_antenna_nets $nets $output/antennas.txt]
-    puts "eco: $diodes diodes added, [dict size $violating] routed nets still break an antenna rule"
-  }
-  set antennas [check_antennas]
-
-  # FILL
+  set antennas [check_antennas -report_file $output/antennas_final.txt]
   uplevel #0 {
     filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
     density_fill -rules $platform_dir/fill.json
@@ -131,7 +149,6 @@ proc eco_finish {} {
     error "eco: the supply grid is not connected"
   }
 
-  # OUTPUTS
   # Fill, decap and tap cells have no signal pins and stay out of the netlist.
   set physical_only {}
   foreach lib [[ord::get_db] getLibs] {
@@ -146,12 +163,18 @@ proc eco_finish {} {
   write_verilog -remove_cells $physical_only $output/routed.v
   write_db $output/routed.odb.tmp
 
-  set markers [drc_markers [expr {[file exists $output/route_drc_antennas.rpt] ? "$output/route_drc_antennas.rpt" : "$output/route_drc.rpt"}]]
+  set handle [open $output/edits.txt]
+  set edits [string trim [read $handle]]
+  close $handle
   set report [open $output/round.txt w]
-  puts $report "corner $::eco_corner, [llength $insts] instances new, resized or moved in this round, [llength $nets] nets routed again"
-  puts $report "DRC markers after detailed routing: $markers"
+  puts $report $edits
+  foreach drc_report $drc_reports {
+    if {![file exists $drc_report]} {
+      error "eco: $drc_report is missing"
+    }
+    puts $report "DRC markers after detailed routing ([file tail $drc_report]): [drc_markers $drc_report]"
+  }
   puts $report "nets breaking antenna rules: $antennas"
-  puts $report [format "run time %d s" [expr {[clock seconds] - $::eco_start}]]
   close $report
 }
 

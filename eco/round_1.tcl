@@ -13,4 +13,4 @@ repair_timing -setup -sequence unbuffer,sizeup,swap,clone -repair_tns 20 -max_it
 # HOLD
 repair_timing -hold -hold_margin 0.02
 
-eco_finish
+eco_edited

@@ -4,4 +4,4 @@ eco_open ff_n40C_1v95
 # HOLD
 repair_timing -hold -hold_margin 0.02
 
-eco_finish
+eco_edited

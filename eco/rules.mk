@@ -11,9 +11,11 @@ ECO_BASE_DB := $(BUILD)/final.odb
 ECO_BASE_DEF := $(BUILD)/final.def
 ECO_BASE_PARASITICS := build/signoff/drr/parasitics
 ECO_CORNERS := ss_100C_1v60 ff_n40C_1v95
+ECO_ROUTE_CORNER := ss_100C_1v60
 ECO_STAMPS := $(ECO)/stamps
 ECO_LOGS := $(ECO)/logs
-ECO_INPUTS = eco/lib.tcl flow/route_changes.tcl flow/reroute.tcl $(FLOW_LIB) $(SDC_FILES) $(SRAM_LIBS) $(FAST_LIB) $(SLOW_LIB)
+ECO_INPUTS = eco/lib.tcl eco/antennas.tcl eco/finish.tcl flow/local_edits.tcl flow/fix_route.tcl flow/route_local.sh \
+  flow/route_changes.tcl flow/reroute.tcl flow/antenna_buffers.tcl $(FLOW_LIB) $(SDC_FILES) $(SRAM_LIBS) $(FAST_LIB) $(SLOW_LIB)
 ECO_SETTINGS = NUM_THREADS=$(NUM_THREADS) PERIOD=$(ECO_PERIOD)
 
 .PHONY: eco eco-views signoff-eco
@@ -31,10 +33,29 @@ ECO_SPEFS_$(1) := $(ECO_CORNERS:%=$(if $(2),$(ECO)/round_$(2)/parasitics,$(ECO_B
 $(ECO_STAMPS)/round_$(1): FORCE $$(ECO_DB_$(1)) $$(ECO_SPEFS_$(1))
 	$$(call stamp,$$(ECO_DB_$(1)) $$(ECO_SPEFS_$(1)) eco/round_$(1).tcl $$(ECO_INPUTS),$$(ECO_SETTINGS))
 
+# The round's script edits and writes the edited database. Its nets are routed locally, the
+# nets that then break an antenna rule get diodes and are routed again, and the finish fills
+# and writes the round's outputs.
 $(ECO)/round_$(1)/routed.odb: $(ECO_STAMPS)/round_$(1)
 	@mkdir -p $$(@D) $(ECO_LOGS)
+	rm -f $$(@D)/edited.odb $$(@D)/edited_antennas.odb $$(@D)/routed_edits.odb $$(@D)/routed_antennas.odb $$(@D)/route_drc_antennas.rpt
 	ECO_INPUT=$$(ECO_DB_$(1)) ECO_PARASITICS=$$(ECO_PARASITICS_$(1)) ECO_SDC=flow/constraints/drr_func.sdc \
 	ECO_OUTPUT=$$(@D) PERIOD=$(ECO_PERIOD) $$(OPENROAD) eco/round_$(1).tcl 2>&1 | tee $(ECO_LOGS)/round_$(1).log
+	FLOW_CORNER=$(ECO_ROUTE_CORNER) OPENROAD="$$(OPENROAD)" flow/route_local.sh $$(@D)/edited.odb $$(@D)/routed_edits.odb \
+	  $$(@D)/route $$(@D)/route_drc.rpt $(ECO_LOGS)/round_$(1)_route
+	ECO_INPUT=$$(@D)/routed_edits.odb ECO_OUTPUT=$$(@D) FLOW_CORNER=$(ECO_ROUTE_CORNER) \
+	  $$(OPENROAD) eco/antennas.tcl 2>&1 | tee $(ECO_LOGS)/round_$(1)_antennas.log
+	if [ -f $$(@D)/edited_antennas.odb ]; then \
+	  FLOW_CORNER=$(ECO_ROUTE_CORNER) OPENROAD="$$(OPENROAD)" flow/route_local.sh $$(@D)/edited_antennas.odb \
+	    $$(@D)/routed_antennas.odb $$(@D)/route_antennas $$(@D)/route_drc_antennas.rpt $(ECO_LOGS)/round_$(1)_route_antennas; \
+	else \
+	  cp $$(@D)/routed_edits.odb $$(@D)/routed_antennas.odb; \
+	fi
+	reports=$$(@D)/route_drc.rpt; \
+	if [ -f $$(@D)/edited_antennas.odb ]; then reports="$$$$reports $$(@D)/route_drc_antennas.rpt"; fi; \
+	ECO_INPUT=$$(@D)/routed_antennas.odb ECO_OUTPUT=$$(@D) FLOW_CORNER=$(ECO_ROUTE_CORNER) ECO_DRC_REPORTS="$$$$reports" \
+	  $$(OPENROAD) eco/finish.tcl 2>&1 | tee $(ECO_LOGS)/round_$(1)_finish.log
+	rm -f $$(@D)/edited.odb $$(@D)/edited_antennas.odb $$(@D)/routed_edits.odb $$(@D)/routed_antennas.odb
 	mv -f $$@.tmp $$@
 
 $(ECO)/round_$(1)/routed.def $(ECO)/round_$(1)/routed.v $(ECO)/round_$(1)/round.txt: $(ECO)/round_$(1)/routed.odb ;

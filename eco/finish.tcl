@@ -1,0 +1,3 @@
+source eco/lib.tcl
+eco_load
+eco_finish $::env(ECO_DRC_REPORTS)

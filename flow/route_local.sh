@@ -1,0 +1,46 @@
+#!/bin/bash
+# Usage: route_local.sh EDITED ROUTED WORK DRC_REPORT LOG_PREFIX
+#
+# Routes the unrouted nets of an edited database (the fix stage's and each ECO round's) with
+# flow/fix_route.tcl, one session an attempt. A session that stops with DRT-1231 (status 3) is
+# followed by a new one from the same input, in which the named nets lose their wires first.
+# One that leaves markers after its capped iterations (status 4) is followed by a new one from
+# its own result, in which the markers' nets lose their wires. The sixth session keeps what it
+# routed. FLOW_CORNER and OPENROAD come from the caller.
+set -eu -o pipefail
+
+edited=$1
+routed=$2
+work=$3
+drc_report=$4
+log_prefix=$5
+openroad=${OPENROAD:-openroad -no_init -no_splash -exit}
+
+rm -f "$work.nets" "$routed" "$work".partial*
+input=$edited
+for attempt in 1 2 3 4 5 6; do
+  status=0
+  last=
+  if [ $attempt -eq 6 ]; then
+    last=1
+  fi
+  FIX_ROUTE_INPUT=$input FIX_ROUTE_NETS=$work.nets FIX_ROUTE_OUTPUT=$routed \
+  FIX_ROUTE_PARTIAL=$work.partial$attempt FIX_DRC=$drc_report FIX_ROUTE_LAST=$last \
+    $openroad flow/fix_route.tcl 2>&1 | tee "${log_prefix}_$attempt.log" || status=$?
+  if [ $status -eq 0 ]; then
+    break
+  fi
+  if [ $status -eq 4 ]; then
+    input=$work.partial$attempt
+    continue
+  fi
+  if [ $status -ne 3 ]; then
+    echo "route_local: attempt $attempt on $edited failed ($status)" >&2
+    exit 1
+  fi
+done
+if [ ! -f "$routed" ]; then
+  echo "route_local: $edited not routed after six attempts" >&2
+  exit 1
+fi
+rm -f "$work".partial*
