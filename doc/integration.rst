@@ -2,17 +2,26 @@ DRR integration notes
 =====================
 
 The DRR is delivered as one flat hard block, ``drr_top``, in sky130hd. Its die is
-2911.80 x 1950.24 um with a core of 2891.56 x 1928.48 um (run R7). It contains eight SRAM
-macros, routes its signals on met1 to met4 and brings its supplies out as met5 straps. Two
-revisions share the same pins, macros, power grid and clock roots: the base revision at 12.5 ns
-and the next stepping at 12.0 ns, which is to be reached by timing ECO on the routed database.
+2911.80 x 1950.24 um with a core of 2891.56 x 1928.48 um (run S5, commit b4a77b8, the same
+outline as in R7). It contains eight SRAM macros, routes its signals on met1 to met4 and brings
+its supplies out as met5 straps. Two revisions share the same pins, macros, power grid and clock
+roots: the base revision at 12.5 ns and the next stepping at 12.0 ns, which is to be reached by
+timing ECO on the routed database.
 
-Neither revision is signed off. The last sign-off of the base revision is S1, on the current
-RTL's routed database without post-route repair, which ended in SIGNOFF FAIL on setup (-0.870
-ns at ss), antennas (520 nets), slew, capacitance and clock-pin slew; hold and the port
-registers' window pass. The Status section of the README lists these open items. Figures from
-R7 below describe the frozen RTL of an earlier run. The ECO to 12.0 ns has not started. Every figure below names
-the run that made it, and a figure from R7 describes a database that has not passed sign-off.
+Neither revision is signed off, and the ECO revision has not been run. The last sign-off of the
+base revision is S5. It read run F3's routed database (RTL 665dc03) after the post-route repair
+and the finish of commit b4a77b8, and it ended in SIGNOFF OPEN, which is not a sign-off. Setup
+misses 12.5 ns at ss by 0.216 ns on 22 endpoints, 403 nets break an antenna rule, 221 pins are
+over the slew limit at ss, one SRAM output is over its capacitance limit and 10 register clock
+pins are over 150 ps at tt. Hold, the port registers' window, DRC, LVS, IR drop and power pass.
+The project's clock check fails on S5's final database with 0.614 ns of core_clk skew at ss
+against the plan's 0.50 ns. The Status section of the README lists these open items.
+
+Every figure below names the run and commit that made it. Where S5 has no figure, the figure of
+an older run stands and says so: R7 (RTL b5c0ece) and S1 (RTL c9639ee) are sign-off runs on
+earlier RTL, and neither describes the current database. No ECO round has been routed to the
+end, so there is no ECO database, sign-off or view set, and every 12.0 ns figure below is what
+the constraints give at that period, not a measurement.
 
 Pins
 ----
@@ -39,7 +48,7 @@ on met3 and 0.14 x 1.0 um on met2, at the die edge.
      - layer
      - order along the edge
      - centre
-     - span (R7)
+     - span (S5)
    * - ``buffer0`` to ``buffer15``
      - 68 per buffer b
      - west
@@ -90,8 +99,10 @@ on met3 and 0.14 x 1.0 um on met2, at the die edge.
      - 0.60
      - x 1730.75 to 1759.27 um
 
-The 1,508 pins of R7's layout match the file line for line. On the west and east edges the
-groups sit at these heights in R7 (y of the first and last pin, in um from the die's south edge):
+The 1,508 signal pins of S5's layout (b4a77b8) match the file line for line and stand where they
+stood in R7. Sign-off's LVS compared 1,510 ports, which are these pins and the two supply nets.
+On the west and east edges the groups sit at these heights in S5 (y of the first and last pin,
+in um from the die's south edge):
 
 .. list-table::
    :header-rows: 1
@@ -166,6 +177,10 @@ groups sit at these heights in R7 (y of the first and last pin, in um from the d
 The LEF abstract is the reference for exact pin shapes. It obstructs met1 to met5 over the
 whole outline, so the chip routes nothing across the block.
 
+The block ignores ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]``, because its registers are
+word-aligned, and the timestamp bits ``trig_data[35:32]`` and ``trig_data[83:80]``, which lie
+below the smallest page. Their values do not matter.
+
 Clocks
 ------
 
@@ -212,26 +227,36 @@ uncertainty is 0.05 ns on each. The SDC keeps the base revision's core_clk and a
 at 12.0 ns rather than 3% of the shorter period, because the locked sign-off limits ask for at
 least those. In shift mode setup uncertainty is 1.2 ns on every clock.
 
-The tree's insertion delay in R7, measured on the routed wires with each corner loaded alone:
+The table gives the tree's insertion delay in S5 (b4a77b8), as sign-off timed it at every
+register clock pin on its own extraction with each corner loaded alone. Shift mode has the same
+arrivals.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - ss_100C_1v60
+     - tt_025C_1v80
      - ff_n40C_1v95
-   * - ``core_clk``
-     - 3.435 to 5.088 ns, mean 4.236 ns
-     - 1.366 to 2.189 ns, mean 1.696 ns
-   * - ``axi_clk``
-     - 4.615 to 4.940 ns, mean 4.722 ns
-     - 1.774 to 1.961 ns, mean 1.820 ns
-   * - ``ts_clk``
-     - 2.107 to 2.292 ns, mean 2.204 ns
-     - 0.818 to 0.893 ns, mean 0.854 ns
+   * - ``core_clk`` (12,312 registers)
+     - 4.146 to 4.762 ns, mean 4.357 ns
+     - 2.342 to 2.645 ns, mean 2.455 ns
+     - 1.511 to 1.725 ns, mean 1.601 ns
+   * - ``axi_clk`` (613 registers)
+     - 4.085 to 4.543 ns, mean 4.217 ns
+     - 2.272 to 2.558 ns, mean 2.334 ns
+     - 1.491 to 1.703 ns, mean 1.533 ns
+   * - ``ts_clk`` (977 registers)
+     - 2.389 to 2.579 ns, mean 2.457 ns
+     - 1.333 to 1.442 ns, mean 1.371 ns
+     - 0.868 to 0.935 ns, mean 0.892 ns
 
-The core_clk tree is still open work (1.653 ns of skew at ss), so these figures will change
-before sign-off. The Liberty views carry the insertion delay in their arcs.
+The project's clock check read core_clk at 4.047 to 4.661 ns at ss on the flow's extraction of
+the same database (mean 4.308 ns). Its skew of 0.614 ns is over the plan's 0.50 ns, and
+sign-off's own figure is 0.615 ns, so the core_clk tree is still open work and these figures
+will change before sign-off. The check stops at its first failing session and gave no S5 figure
+at ff. The Liberty views carry the insertion delay in their arcs, but no view set has been
+written from S5's database (see Views).
 
 Port budgets
 ------------
@@ -239,10 +264,15 @@ Port budgets
 The SDC gives the logic outside the block a share of the clock period at each port, as input
 and output delay. The block closes its timing in the rest of the period, so the chip's logic on
 a port must fit in that share. The share is counted from the mean arrival of the port's clock at
-the block's port registers, not from the clock pin, and a minimum delay of 0 ns is set on every
-port for hold. In R7 the mean arrival of core_clk at its port registers was 4.303 ns after the
-pin at ss (sign-off's clocks check). Each port is driven by a sky130_fd_sc_hd__buf_4 and loaded
-with 10 fF in the SDC, and the design's slew limit is 0.75 ns.
+the block's registers, not from the clock pin. The SDC takes as reference the register whose
+arrival lies nearest that mean at every corner, and sign-off holds every port register within
+0.5 ns of the mean (0.75 ns on axi_clk, 1.2 ns in shift mode). A minimum delay of 0 ns is set on
+every port for hold. In S5 (b4a77b8) the mean arrival of core_clk was 4.357 ns after the pin at
+ss, 2.455 ns at tt and 1.601 ns at ff, and its 1,828 port registers lay within 0.405 ns of it at
+ss (sign-off's clocks check, worst ``u_xbar.port_word[122]`` at 4.762 ns). The axi_clk port
+registers lay within 0.326 ns of their mean and the ts_clk ones within 0.122 ns. Each port is
+driven by a sky130_fd_sc_hd__buf_4 and loaded with 10 fF in the SDC, the design's slew limit is
+0.75 ns, and cells and wires are derated by 5% early and late.
 
 Functional mode, in which ``scan_en`` and ``test_mode`` are held at 0:
 
@@ -325,13 +355,19 @@ The three reset pins are asynchronous inputs. In functional mode the SDC bounds 
 maximum delay of 12.0 ns to the block's flops, without a hold check. ``scan_en`` and
 ``test_mode`` are constant in each mode and are not timed.
 
-Only R7 has timed these budgets on a routed database, at 12.5 ns. These notes read its sign-off
-timing tables. At ss in functional mode, 11 endpoints whose worst path starts at a port
-miss setup, by up to 0.294 ns, all from ``buf_frag_valid[12]`` and ``buf_frag_valid[11]`` to the
-word counters of the lane selection. Every output and every hold path at a port met its budget,
-in both modes and at every corner. One port register was 16 ps outside its skew window (0.516 ns
-from the mean against 0.5 ns). The 12.0 ns column is what the SDC gives with a period of
-12.0 ns, and no run has timed it on a routed database yet.
+S5 timed these budgets on a routed database at 12.5 ns, and these notes read its sign-off
+timing tables (b4a77b8). At ss in functional mode, every endpoint whose worst path starts at a
+port meets setup, the closest by 0.025 ns (``buf_frag_valid[6]`` to a word counter of the lane
+selection, ``u_xbar.g_link[2].u_lane.remaining[10]``). Every output meets its budget, the
+closest by 2.367 ns at ss (``scan_out[12]``). Hold at the ports is met in both modes and at every
+corner, the closest input by 0.083 ns at ff (``trig_data[43]`` into the trigger FIFO) and the
+closest output by 0.206 ns at ff (``buf_req_data[121]``). None of S5's 22 setup misses starts or
+ends at a port, and every port register is within its window.
+
+The 12.0 ns column is what the SDC gives with a period of 12.0 ns. ``make eco-set`` timed S5's
+database at that period on sign-off's ss parasitics with the same constraints and found 328
+failing endpoints (WNS -0.716 ns), but its report does not separate port paths, and no ECO
+database exists to time the column on.
 
 Resets
 ------
@@ -364,33 +400,38 @@ Supplies and IR drop
 --------------------
 
 The block has two supplies, VPWR and VGND. Its supply pins are met5 straps, 14 per net,
-1.6 um wide, running east to west across the core from x = 10.12 um to x = 2901.68 um. In R7 the
-VGND straps are centred at y = 44.88 + 136k um and the VPWR straps at y = 112.88 + 136k um
-(k = 0 to 13), so the two nets alternate every 68 um. Inside, met1 rails are joined to met4
-strap pairs in the side bands and in the gaps between the macros, and the met5 straps pass over
-every SRAM and join its met4 ring.
+1.6 um wide, running east to west across the core from x = 10.12 um to x = 2901.68 um. In S5
+(b4a77b8), as in R7, the VGND straps are centred at y = 44.88 + 136k um and the VPWR straps at
+y = 112.88 + 136k um (k = 0 to 13), so the two nets alternate every 68 um. Inside, met1 rails are
+joined to met4 strap pairs in the side bands and in the gaps between the macros, and the met5
+straps pass over every SRAM and join its met4 ring.
 
 The specification allows a static drop of 3% per rail (54 mV at 1.8 V) with each SRAM taken as
-3 mW, and the drops of the block and the chip add. The block takes half of it, 1.5% (27 mV). The strap pitch of 136 um was sized by hand for about 26 mV along a strap fed at both
-ends, so the chip's grid must join every strap at its west and east ends and keep its own drop
-to those ends within the other 1.5%. Note that met5 is the top metal of the kit, so the straps
+3 mW, and the drops of the block and the chip add. The block takes half of it, 1.5% (27 mV).
+The strap pitch of 136 um was sized by hand for about 26 mV along a strap fed at both ends, so
+the chip's grid must join every strap at its west and east ends and keep its own drop to those
+ends within the other 1.5%. Note that met5 is the top metal of the kit, so the straps
 can only be joined at their ends.
 
-R7's sign-off measured a static drop of 0.52% (9.4 mV) on the worse rail, with the workload's
-power at tt and 3 mW added for each SRAM. Sign-off feeds each net over the whole length of its met5
-pins, so this figure leaves out the drop along the straps themselves. No run has measured the
-block with its straps fed at the ends, and no check holds the block to its 1.5% share, since
-sign-off judges the block alone against 3%. The base revision is not signed off, so there is no
-signed-off IR figure yet. The workload's power in R7 was 138.2 mW at tt, 54.1 mW of it in the
-SRAMs.
+S5's sign-off (b4a77b8) measured a static drop of 0.51% (9.18 mV) on VGND, the worse rail, and
+0.51% (9.13 mV) on VPWR, with the workload's power at tt and 3 mW added for each SRAM. Sign-off
+feeds each net over the whole length of its met5 pins, so this figure leaves out the drop along
+the straps themselves. No run has measured the block with its straps fed at the ends, and no
+check holds the block to its 1.5% share, since sign-off judges the block alone against 3%. The
+base revision is not signed off, so there is no signed-off IR figure yet. The workload's power in
+S5 was 145.1 mW at tt, 54.1 mW of it in the SRAMs (their Liberty power on the workload and the
+3 mW added for each).
 
 Scan
 ----
 
 The block has 16 scan chains, stitched after placement. Chain c runs from ``scan_in[c]`` to
 ``scan_out[c]``. Chains 0 to 13 hold the core_clk and axi_clk flops, and chains 14 and 15 the
-ts_clk flops. The axi_clk flops come first, at the head of chain 0, because in shift axi_clk
-arrives later than core_clk and a step from axi_clk to core_clk only eases hold. No chain mixes
+ts_clk flops. The 613 axi_clk flops come first, at the head of chain 0, so that no chain steps
+from core_clk to axi_clk. The chain order assumed that axi_clk arrives later than core_clk in
+shift. In S5 that no longer holds on average (mean 4.217 against 4.357 ns at ss), but the one
+step, from ``u_config.u_slave.axi_bresp[1]`` (4.543 ns at ss) to a core_clk flop at 4.337 ns,
+meets hold by 0.871 ns at ff in shift mode (sign-off's timing tables, b4a77b8). No chain mixes
 ts_clk and core_clk flops or ends on a synchronizer's first stage.
 
 .. list-table::
@@ -398,13 +439,13 @@ ts_clk and core_clk flops or ends on a synchronizer's first stage.
 
    * - chains
      - clock
-     - length in R7
-   * - 0 to 12
+     - length in S5
+   * - 0 to 3, 5 to 8, 10 to 12
+     - core_clk (chain 0 with the axi_clk flops)
+     - 923
+   * - 4, 9, 13
      - core_clk
-     - 938
-   * - 13
-     - core_clk
-     - 939
+     - 924
    * - 14
      - ts_clk
      - 488
@@ -436,17 +477,17 @@ core edge. The tester clocks chains 0 to 13 on core_clk and chains 14 and 15 on 
 times these two modes only. Capture, with ``test_mode`` high and ``scan_en`` low, is not a mode
 of its own in the SDC and has not been timed.
 
-The RTL ties ``scan_out`` low, so the chains exist only in the layout netlist. R7's scan-shift
-simulation on that netlist shifted all 16 chains through at their reported lengths. Every flop's
-place in its chain is listed in ``build/drr/reports/scan_chains.txt``, which the placement stage
-writes.
+The RTL ties ``scan_out`` low, so the chains exist only in the layout netlist. S5's chains were
+stitched by F3's placement stage (644eb32), and S5's scan-shift simulation on its final netlist
+(b4a77b8) shifted all 16 chains through at the lengths above. Every flop's place in its chain is
+listed in ``build/drr/reports/scan_chains.txt``, which the placement stage writes.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the base revision's final database into
 ``build/drr/handoff/``, and ``make eco-views`` those of the ECO revision's last round into
-``build/drr_eco/handoff/``; ``make signoff`` writes both. Each Liberty view and each SPEF is written
+``build/drr_eco/handoff/``. ``make signoff`` writes both. Each Liberty view and each SPEF is written
 in an OpenROAD session that loads its corner alone, because with several corners loaded the fast
 view would take the slow corner's clock-to-output and hide hold misses at the top.
 
@@ -489,9 +530,12 @@ Note the following before using the views:
 - The project's SDC sets a buf_4 driver on every input, the clock pins included. OpenROAD's timing
   model counts an input's driving cell into each of its arcs, so the Liberty views are written
   with set_driving_cell left out. On run R7's database at ff that made core_clk's clock-tree
-  arcs 22 ps shorter (0.946 ns for 0.968 ns, maximum rise). The SDC views keep the driver.
-- No routed database of the current RTL has passed sign-off, so no view set is a release; the
-  README's Status section names the database that the views were last written from.
+  arcs 22 ps shorter (0.946 ns for 0.968 ns, maximum rise), and no later run has measured it.
+  The SDC views keep the driver.
+- No routed database has passed sign-off, so no view set is a release. S5 ran the finish but not
+  ``make views``, and no recorded run has written views from a database of RTL 665dc03. The
+  last set in the run records was written from S1's database (RTL c9639ee), so it does not
+  describe the current block.
 - No check compares the Liberty views with the layout's own timing, and the views have not been
   read into a chip-level flow.
 
