@@ -92,8 +92,11 @@ proc fix_antennas {report {only {}}} {
 # all are changed), 2 um wider on each side. Where that pin lies over 20 um away, the box is
 # 8 um around the changed pin alone, where the net's stored guides lie: boxes from a resized
 # antenna gate to its far driver crossed SRAMs and straps, and 4 such nets gave 307 of the 714
-# markers that trial E9 left after four iterations. A net without stored guides, which the edits
-# made, gets one box over all its pins.
+# markers that trial E9 left after four iterations. A pin outside every stored guide of its net
+# gets a box to the nearest pin inside one, however far: a removed buffer hands its loads to its
+# input net, whose guides do not reach them, and the router stopped on 11 such nets with
+# DRT-0218 (trial E10). A net without stored guides, which the edits made, or with no pin inside
+# them, gets one box over all its pins.
 proc local_guides {changed nets} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -127,8 +130,27 @@ proc local_guides {changed nets} {
         break
       }
     }
-    # A net that the edits made has no stored guides: one box over all its pins.
-    if {![llength [$net getGuides]] && [llength $pins] > 1} {
+    set stored {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend stored [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set covered {}
+    foreach pin $pins {
+      lassign $pin x y
+      set inside 0
+      foreach box $stored {
+        lassign $box x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+          set inside 1
+          break
+        }
+      }
+      lappend covered $inside
+    }
+
+    # No stored guides, or none over a pin: one box over all its pins.
+    if {[lsearch $covered 1] < 0 && [llength $pins] > 1} {
       set xs [lmap pin $pins {lindex $pin 0}]
       set ys [lmap pin $pins {lindex $pin 1}]
       set box [odb::new_Rect [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
@@ -139,8 +161,30 @@ proc local_guides {changed nets} {
       incr count
       continue
     }
-    foreach pin $pins {
+    foreach pin $pins inside $covered {
       lassign $pin x y new
+      if {!$inside} {
+        set best ""
+        set best_distance 0
+        foreach other $pins other_inside $covered {
+          if {!$other_inside} continue
+          lassign $other ox oy
+          set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $other
+            set best_distance $distance
+          }
+        }
+        if {$best eq ""} continue
+        lassign $best ox oy
+        set box [odb::new_Rect [expr {min($x, $ox) - $margin}] [expr {min($y, $oy) - $margin}] \
+          [expr {max($x, $ox) + $margin}] [expr {max($y, $oy) + $margin}]]
+        foreach layer $layers {
+          odb::dbGuide_create $net $layer $layer $box 0
+        }
+        incr count
+        continue
+      }
       if {!$new} continue
       set best ""
       set best_distance 0
