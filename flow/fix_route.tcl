@@ -8,13 +8,14 @@
 # no retry went from 7,054 to 714 in four iterations.
 #
 # The router stops after FIX_ROUTE_ITERATIONS iterations. Where markers remain, the session
-# writes its database to FIX_ROUTE_PARTIAL, names the markers' nets in FIX_ROUTE_NETS and exits
-# with status 4, and the make rule routes those nets again in a new session from that database.
-# Run F8's slow session had 1 marker left from its 38th iteration to its 49th, and from about the
-# 40th iteration on the router took 8 to 10 minutes an iteration on one thread. With
-# FIX_ROUTE_LAST set, the session writes its result whatever markers remain, and the stage's
-# report and sign-off count them. This cap and the new session for the markers' nets have not yet
-# been run.
+# writes its database to FIX_ROUTE_PARTIAL, names the markers' nets in FIX_ROUTE_MARKERS, and
+# exits with status 4, and the make rule starts a new session from that database with every wire
+# kept. Run F8's slow session had 1 marker left from its 38th iteration to its 49th, at 8 to 10
+# minutes an iteration on one thread, and F9's left 1 after 40 on the clock leaf that the stage
+# moves to met3 and met4. A new session that took that net's wires off began again at 177
+# violations and stood at 21 after 15 iterations (F9), so a new session now keeps them and only
+# repairs. With FIX_ROUTE_LAST set, the session writes its result whatever markers remain, and
+# the stage's report and sign-off count them.
 source flow/setup.tcl
 source flow/lib/flow.tcl
 source flow/route_changes.tcl
@@ -84,15 +85,15 @@ if {$markers > 0 && !([info exists ::env(FIX_ROUTE_LAST)] && $::env(FIX_ROUTE_LA
     puts stderr "fix route: $markers markers on no signal net"
     exit 1
   }
-  # The next session starts from this database, where the nets named before are routed, so the
-  # file names the markers' nets alone.
-  set handle [open $nets_file w]
+  # The next session starts from this database, where the nets named before are routed.
+  close [open $nets_file w]
+  set handle [open $::env(FIX_ROUTE_MARKERS) a]
   foreach name $marked {
     puts $handle $name
   }
   close $handle
   write_db $::env(FIX_ROUTE_PARTIAL)
-  puts "fix route: $markers markers on [llength $marked] nets, which a new session routes again"
+  puts "fix route: $markers markers on [llength $marked] nets ([join $marked {, }]), which a new session repairs"
   exit 4
 }
 write_db $::env(FIX_ROUTE_OUTPUT)

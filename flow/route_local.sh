@@ -5,7 +5,7 @@
 # flow/fix_route.tcl, one session an attempt. A session that stops with DRT-1231 (status 3) is
 # followed by a new one from the same input, in which the named nets lose their wires first.
 # One that leaves markers after its capped iterations (status 4) is followed by a new one from
-# its own result, in which the markers' nets lose their wires. The sixth session keeps what it
+# its own result, which keeps every wire and repairs the markers. The sixth session keeps what it
 # routed. FLOW_CORNER and OPENROAD come from the caller.
 set -eu -o pipefail
 
@@ -16,7 +16,7 @@ drc_report=$4
 log_prefix=$5
 openroad=${OPENROAD:-openroad -no_init -no_splash -exit}
 
-rm -f "$work.nets" "$routed" "$work".partial*
+rm -f "$work.nets" "$work.markers" "$routed" "$work".partial*
 input=$edited
 for attempt in 1 2 3 4 5 6; do
   status=0
@@ -24,7 +24,7 @@ for attempt in 1 2 3 4 5 6; do
   if [ $attempt -eq 6 ]; then
     last=1
   fi
-  FIX_ROUTE_INPUT=$input FIX_ROUTE_NETS=$work.nets FIX_ROUTE_OUTPUT=$routed \
+  FIX_ROUTE_INPUT=$input FIX_ROUTE_NETS=$work.nets FIX_ROUTE_MARKERS=$work.markers FIX_ROUTE_OUTPUT=$routed \
   FIX_ROUTE_PARTIAL=$work.partial$attempt FIX_DRC=$drc_report FIX_ROUTE_LAST=$last \
     $openroad flow/fix_route.tcl 2>&1 | tee "${log_prefix}_$attempt.log" || status=$?
   if [ $status -eq 0 ]; then
