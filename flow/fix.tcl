@@ -45,6 +45,59 @@ proc report_fix {stage} {
   close $report
 }
 
+# FAR CLOCK LEAVES
+# A leaf net whose register clock pins reach slew_limit at ss and whose driver stands over reach
+# um from some of them gets a clkbuf_8 in the middle of those far sinks, which then drive from
+# it. On S5's database the AXI slave's leaf (clock_balance_3845024) had its clkbuf_16 south of
+# queue SRAM 1 and ten of its registers 500 to 670 um north of it. Moved to met3 and met4, its
+# route crossed the SRAM and kept one met2 short against the macro through 41 iterations and
+# two more sessions (run F9). With the buffer, only a single-load net goes the long way, on the
+# net's stored guides, and the registers' slew comes from a buffer beside them. This runs ahead
+# of the skew step, so that the step and the setup repair see the new arrivals. Returns the
+# leaves split.
+proc clock_leaves_split {slew_limit reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew < $slew_limit} continue
+    dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+  set split {}
+  foreach name [dict keys $nets] {
+    set pins [get_pins -of_objects [get_nets $name]]
+    set driver {}
+    foreach pin $pins {
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] dx dy
+    set far {}
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      if {$pin eq $driver} continue
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      if {abs($x - $dx) + abs($y - $dy) <= $reach * $dbu} continue
+      lappend far $pin
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $far]} continue
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
+    set buffer [clock_skew_name $block]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net $name -load_pins $far \
+      -buffer_name $buffer -net_name $buffer -location [list $x $y]
+    puts [format "fix: clock leaf %s split, %d far sinks driven by %s at (%.1f, %.1f)" $name [llength $far] $buffer $x $y]
+    lappend split $name
+  }
+  return $split
+}
+
 # CLOCK LEAVES ON THE UPPER LAYERS
 # The tree's own nets route on met3 and met4, but nets that the balancing steps made after the
 # tree are routed as signals. On S4's database one of them, a clkbuf_16's leaf to 11 of the AXI
@@ -110,6 +163,9 @@ report_fix fix_${corner}_before
 set before [layout_snapshot]
 set report [open $report_dir/fix_${corner}_edits.txt w]
 if {$corner eq $slow_corner} {
+  set split [clock_leaves_split 0.18 200]
+  puts $report "clock leaves split at far sinks: [llength $split]"
+
   # Skew: delays only, in one round, with the post-route repair's window.
   lassign [repair_clock_skew core_clk $corner 0.46 0] bypassed delayed
   puts $report "core_clk leaves delayed: $delayed"
