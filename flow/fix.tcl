@@ -93,7 +93,7 @@ proc clock_leaves_split {slew_limit reach} {
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net $name -load_pins $far \
       -buffer_name $buffer -net_name $buffer -location [list $x $y]
     puts [format "fix: clock leaf %s split, %d far sinks driven by %s at (%.1f, %.1f)" $name [llength $far] $buffer $x $y]
-    lappend split $name
+    lappend split [[sta::sta_to_db_net [get_nets $name]] getName]
   }
   return $split
 }
@@ -108,8 +108,9 @@ proc clock_leaves_split {slew_limit reach} {
 # the box of its pins, 15 um wider on each side so that it is not a strip along one of met4's
 # supply straps (its 3 um margin in E9 left 51 markers on one such net, many against the straps),
 # and on met1 to met3 over each pin, so that detailed routing lays its length on the upper layers.
-# Returns the nets.
-proc clock_leaves_up {slew_limit} {
+# A leaf split at its far sinks is left out: its extracted wire still reaches them, and moved up
+# it crossed the SRAM again (run F11's first start). Returns the nets.
+proc clock_leaves_up {slew_limit skip} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
@@ -120,6 +121,7 @@ proc clock_leaves_up {slew_limit} {
     set slew [get_property $pin slew_max]
     if {![string is double -strict $slew] || $slew < $slew_limit} continue
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$net getName] in $skip} continue
     dict set nets [$net getName] $net
   }
   dict for {name net} $nets {
@@ -187,7 +189,7 @@ if {$corner eq $slow_corner} {
   puts $report "pins over slew and capacitance before repair_design: $design_before; after, estimated: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
 
   # Clock leaves over the slew limit, at 0.18 ns at ss (about 0.15 ns at tt on S4).
-  set leaves [clock_leaves_up 0.18]
+  set leaves [clock_leaves_up 0.18 $split]
   puts $report "clock leaves moved to the upper layers: [llength $leaves]"
 
   # Antennas last, since the gates that they swap in odb leave parasitics that a later resizer
