@@ -881,3 +881,47 @@ not reach that figure.
      - 1 after 47 iterations
      - -
      - ``e5_e9_post_route_fix.rst``
+   * - F9
+     - 665dc03, clean clone of 4b640b4 with S5's build folder, make fix final at 8 threads; continued by hand
+     - slow session: 1 marker (met2 short, clock_balance_3845024 against queue SRAM 1) after 40 iterations; flow extraction at ss: setup 0.000 ns, core_clk skew 0.454 ns, 27 antenna nets, 228 slew pins; fast session's six route sessions each ended at the same marker, stopped, no final database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - F10
+     - 665dc03, clean clone of ddb7efd with S5's build folder
+     - slow session with slew repair: 968 instances, 1,256 nets; 53 violations after 35 iterations, stopped (superseded by F11)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - E10
+     - S5's final database at 12.0 ns, a4d9af7 then e09d628, 3 threads
+     - ECO round 1: estimate -0.716 to -0.310 ns; E10a stopped with DRT-0218 on 11 nets; E10b 12,285 to 20 violations in 37 iterations, running at landing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - F11
+     - 665dc03, clean clone of 185e790 with S5's build folder
+     - fix stage with far clock leaves split; running at landing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

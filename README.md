@@ -189,7 +189,16 @@ Open:
   each, and F8 was stopped at its 49th iteration unwritten (`runs/e5_e9_post_route_fix.rst`).
   No sign-off of the fix stage exists yet. Since F8 the stage caps the router at 40 iterations
   and routes the nets at any remaining markers again in a new session from its result, up to six
-  sessions (flow/fix_route.tcl); that change has not yet been run.
+  sessions (flow/fix_route.tcl). Run F9 (4b640b4 on S5's database) ran the slow session's route
+  to 1 marker after 40 iterations, a met2 short of the AXI slave's clock leaf, which the stage
+  had moved to met3 and met4 across queue SRAM 1, and no later session removed it. On the flow's
+  extraction at ss that result read setup met (0.000 ns), core_clk skew 0.454 ns, 27 antenna nets
+  (S5's database: 405 by the same check) and 228 slew pins, not sign-off figures. F9's fast
+  session ended at the same marker and F9 has no final database
+  (`runs/f9_f11_fix_stage.rst`). Since then the slow session also repairs slew (ddb7efd), splits
+  a slow clock leaf at its far registers with a clkbuf_8 instead of moving it across a macro
+  (185e790, run F11, unfinished), and a session after markers keeps every wire (3c42731). The
+  fix report counts a missing router report as no markers, which is listed as a weakness.
 - Routing a change on a routed database: the post-route repair routes the whole block again
   from a fresh global route once its repairs are made (trial M6). Routing only the changed nets
   stalled on J3's and S1's databases (M4, M5, J5, E4), before the west mouths were blocked at
@@ -197,9 +206,11 @@ Open:
   session of its own (E9: 7,054 to 714 violations in four iterations), and stalled where a
   DRT-1231 retry ran in the same session (E8, F7). Every such route stops with DRT-1231 on a few
   pins (RESET_B pins of reset nets on F3's and S5's databases, and one mux select); the fix stage
-  therefore routes every reset net again and retries in a new session. The ECO rounds still use
-  the older routing of their changes and their neighbours with an incremental global route, and
-  no ECO round has been routed to the end.
+  therefore routes every reset net again and retries in a new session. Since a4d9af7 the ECO
+  rounds route as the fix stage does (flow/route_local.sh), with no incremental global route.
+  Trial E10 ran round 1 on S5's final database at 12.0 ns: the estimate went from -0.716 to
+  -0.310 ns, and its route went from 12,285 violations to 20 in 37 iterations and was unfinished
+  at landing, so no ECO round has been routed to the end.
 - Antennas: 403 nets break a rule on S5's database (S4 385). The post-route repair gives larger
   gates from the check of the routed database (S5: 189 buffers made buf_16, 375 buf_12 added) and
   routes the block again, which lays new wires with new violations. In S4's report 494 of the
