@@ -9,6 +9,11 @@ source flow/sram_antennas.tcl
 source flow/route_changes.tcl
 set corner [lindex $corners 0]
 set antennas [check_antennas -report_file $report_dir/fix_${corner}_antennas.txt]
+# drc_markers reads a missing report as no markers; the router writes its report even when it
+# is empty, so a missing one means the route did not finish, and the report stops here.
+if {![file exists $::env(FIX_DRC)]} {
+  error "fix report: router report $::env(FIX_DRC) is missing"
+}
 set markers [drc_markers $::env(FIX_DRC)]
 set spef $::env(FIX_SPEF)
 file delete $spef
