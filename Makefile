@@ -261,15 +261,17 @@ $(BUILD)/5_repair.odb: $(STAMPS)/repair
 # flow/fix.tcl edits and writes the edited database, flow/route_local.sh routes it in sessions
 # of flow/fix_route.tcl, and flow/fix_report.tcl reports on the result.
 FIX_CORNERS := ss_100C_1v60 ff_n40C_1v95
+# 1 runs the slow session's repair_design (flow/fix.tcl says why it is off).
+FIX_SLEW_REPAIR ?= 0
 
 $(STAMPS)/fix: FORCE $(BUILD)/5_repair.odb
-	$(call stamp,$(BUILD)/5_repair.odb flow/fix.tcl flow/local_edits.tcl flow/fix_route.tcl flow/route_local.sh flow/fix_report.tcl flow/route_changes.tcl flow/clock_skew.tcl flow/reroute.tcl flow/antenna_buffers.tcl flow/sram_antennas.tcl flow/route_layers.tcl $(LATE_INPUTS),$(PHYSICAL_SETTINGS) $(FIX_CORNERS))
+	$(call stamp,$(BUILD)/5_repair.odb flow/fix.tcl flow/local_edits.tcl flow/fix_route.tcl flow/route_local.sh flow/fix_report.tcl flow/route_changes.tcl flow/clock_skew.tcl flow/reroute.tcl flow/antenna_buffers.tcl flow/sram_antennas.tcl flow/route_layers.tcl $(LATE_INPUTS),$(PHYSICAL_SETTINGS) $(FIX_CORNERS) FIX_SLEW_REPAIR=$(FIX_SLEW_REPAIR))
 
 $(BUILD)/5_1_fix.odb: $(STAMPS)/fix
 	@mkdir -p $(LOGS) $(REPORTS)
 	cp -f $(BUILD)/5_repair.odb $@.tmp
 	for corner in $(FIX_CORNERS); do \
-	  STAGE=fix FLOW_CORNER=$$corner STAGE_INPUT=$@.tmp STAGE_SDC= CLOCKED_SDC=$(FLOW_SDC) \
+	  STAGE=fix FLOW_CORNER=$$corner STAGE_INPUT=$@.tmp STAGE_SDC= CLOCKED_SDC=$(FLOW_SDC) FIX_SLEW_REPAIR=$(FIX_SLEW_REPAIR) \
 	  STAGE_SCRIPTS=flow/fix.tcl STAGE_OUTPUT=$@.$$corner.edited $(OPENROAD) flow/lib/stage.tcl 2>&1 | tee $(LOGS)/fix_$$corner.log; \
 	  FLOW_CORNER=$$corner OPENROAD="$(OPENROAD)" flow/route_local.sh $@.$$corner.edited $@.$$corner.routed $@.$$corner \
 	    $(REPORTS)/fix_$${corner}_drc.rpt $(LOGS)/fix_route_$$corner; \

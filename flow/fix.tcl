@@ -182,11 +182,23 @@ if {$corner eq $slow_corner} {
   # the reset bypass muxes at 1.66 to 2.14 ns, and others), and queue SRAM 0's dout1[5] was over
   # its capacitance limit at 34.9 fF. Here the new buffers' nets are routed locally and the
   # others keep their wires.
+  #
+  # The step runs only with FIX_SLEW_REPAIR=1 (the Makefile's setting, 0 by default). In run F12
+  # (7206c52 on S5's database) the slow session's route began at 15,458 violations, against 9,449
+  # in F9 without the step, and stood at 487 after 19 iterations, where F9 stood at 21 after 10;
+  # its iterations then took 5 to 12 minutes each.
   set design_before [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin 10 -cap_margin 10
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  puts $report "pins over slew and capacitance before repair_design: $design_before; after, estimated: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
+  if {![info exists ::env(FIX_SLEW_REPAIR)] || $::env(FIX_SLEW_REPAIR) ni {0 1}} {
+    error "fix: FIX_SLEW_REPAIR must be 0 or 1"
+  }
+  if {$::env(FIX_SLEW_REPAIR)} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    puts $report "pins over slew and capacitance before repair_design: $design_before; after, estimated: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
+  } else {
+    puts $report "pins over slew and capacitance, estimated, with no repair_design (FIX_SLEW_REPAIR=0): $design_before"
+  }
 
   # Clock leaves over the slew limit, at 0.18 ns at ss (about 0.15 ns at tt on S4).
   set leaves [clock_leaves_up 0.18 $split]
