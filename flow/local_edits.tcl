@@ -92,11 +92,14 @@ proc fix_antennas {report {only {}}} {
 # all are changed), 2 um wider on each side. Where that pin lies over 20 um away, the box is
 # 8 um around the changed pin alone, where the net's stored guides lie: boxes from a resized
 # antenna gate to its far driver crossed SRAMs and straps, and 4 such nets gave 307 of the 714
-# markers that trial E9 left after four iterations. A pin outside every stored guide of its net
-# gets a box to the nearest pin inside one, however far: a removed buffer hands its loads to its
-# input net, whose guides do not reach them, and the router stopped on 11 such nets with
-# DRT-0218 (trial E10). A net without stored guides, which the edits made, or with no pin inside
-# them, gets one box over all its pins.
+# markers that trial E9 left after four iterations. A pin on an unchanged instance outside every
+# stored guide of its net gets a box to the nearest pin inside one, however far: a removed buffer
+# hands its loads to its input net, whose guides do not reach them, and the router stopped on 11
+# such nets with DRT-0218 (trial E10). Pins on changed instances keep the rule above even outside
+# the stored guides: with the long box for them too, F13's slow session had 1,057 local guides
+# against F9's 966 for nearly the same edits, and its route stood at 412 violations after 11
+# iterations, against F9's 21. A net without stored guides, which the edits made, or with no pin
+# inside them, gets one box over all its pins.
 proc local_guides {changed nets} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -163,7 +166,7 @@ proc local_guides {changed nets} {
     }
     foreach pin $pins inside $covered {
       lassign $pin x y new
-      if {!$inside} {
+      if {!$inside && !$new} {
         set best ""
         set best_distance 0
         foreach other $pins other_inside $covered {
