@@ -93,13 +93,15 @@ proc fix_antennas {report {only {}}} {
 # 8 um around the changed pin alone, where the net's stored guides lie: boxes from a resized
 # antenna gate to its far driver crossed SRAMs and straps, and 4 such nets gave 307 of the 714
 # markers that trial E9 left after four iterations. A pin on an unchanged instance outside every
-# stored guide of its net gets a box to the nearest pin inside one, however far: a removed buffer
-# hands its loads to its input net, whose guides do not reach them, and the router stopped on 11
-# such nets with DRT-0218 (trial E10). Pins on changed instances keep the rule above even outside
-# the stored guides: with the long box for them too, F13's slow session had 1,057 local guides
-# against F9's 966 for nearly the same edits, and its route stood at 412 violations after 11
-# iterations, against F9's 21. A net without stored guides, which the edits made, or with no pin
-# inside them, gets one box over all its pins.
+# stored guide of its net gets a box from the pin to the nearest point of the nearest stored
+# guide: a removed buffer hands its loads to its input net, whose guides do not reach them, and
+# the router stopped on 11 such nets with DRT-0218 (trial E10). Until 4f100af that box ran to the
+# nearest pin inside a guide instead, however far: in F13's slow session such boxes reached
+# 625 x 466 um on met1 to met4 (net40617, whose driver stands 50 um past the end of its stored
+# guides, 620 um east and 460 um north of the net's covered pins), 272 nets had guides other
+# than F9's, and its route stood at 412 violations after 11 iterations, against F9's 21. Pins on changed
+# instances keep the rule above. A net without stored guides, which the edits made, or with no
+# pin inside them, gets one box over all its pins.
 proc local_guides {changed nets} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -169,12 +171,13 @@ proc local_guides {changed nets} {
       if {!$inside && !$new} {
         set best ""
         set best_distance 0
-        foreach other $pins other_inside $covered {
-          if {!$other_inside} continue
-          lassign $other ox oy
-          set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        foreach stored_box $stored {
+          lassign $stored_box x1 y1 x2 y2
+          set cx [expr {min(max($x, $x1), $x2)}]
+          set cy [expr {min(max($y, $y1), $y2)}]
+          set distance [expr {abs($cx - $x) + abs($cy - $y)}]
           if {$best eq "" || $distance < $best_distance} {
-            set best $other
+            set best [list $cx $cy]
             set best_distance $distance
           }
         }
