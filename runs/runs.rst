@@ -916,7 +916,73 @@ not reach that figure.
      - 
    * - F11
      - 665dc03, clean clone of 185e790 with S5's build folder
-     - fix stage with far clock leaves split; running at landing
+     - fix stage with far clock leaves split; ended with its session at 267 violations after 20 iterations, unwritten
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - F12
+     - 665dc03, clean clone of 7206c52 with S5's build folder, 8 threads
+     - fix stage with slew repair and split: 970 instances, 1,260 nets; 15,458 to 230 violations in 22 iterations, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - F13
+     - 665dc03, clean clone of 832bd3e with S5's build folder, 8 threads
+     - fix stage without slew repair: 751 instances, 795 nets; 10,800 to 129 violations in 21 iterations, stopped; local guides of e09d628 up to 625 x 466 um
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - F14
+     - 665dc03, clean clone of 4f100af with S5's build folder
+     - same 1,057 local guides as F13; stopped before routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - F15
+     - 665dc03, clean clone of 54caaae with S5's build folder, 8 threads
+     - fix stage with local guides bridged to the nearest stored guide: slow session 0 markers after 9 iterations (1,320 s); flow extraction at ss: setup 0.000 ns, core_clk skew 0.451 ns, axi_clk 0.774 ns, 32 antenna nets, 249 slew pins; fast session 0 markers; final database 2 hours after start; sign-off S6: setup -0.106 ns on 7 endpoints, 32 antenna nets, 226 slew pins, 1 capacitance pin, DRC and LVS pass; clock check fails on axi_clk 0.774 ns; eco-set 314 endpoints, 2,277 instances
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - E11
+     - S5's final database at 12.0 ns, clean clone of 7206c52, 4 threads
+     - ECO round 1 as E10: 12,285 to 95 violations after 32 iterations with e09d628's long local guides, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - V1
+     - S5's final database, clean clone of 7206c52, 2 threads
+     - make views: LEF, Liberty and SPEF at ss, tt and ff, SDC of both modes, netlist, GDS in 8 minutes
      - 
      - 
      - 

@@ -15,8 +15,11 @@ timing ECO on the routed database.
 
 Figures name their run (records in `runs/`) and the commit they come from. Timing is sign-off's,
 on extracted parasitics with 5% derates, where the run reached sign-off; otherwise the stage is
-named. S5 is the last sign-off (SIGNOFF OPEN, not signed off: nothing fails outside a row of
-`signoff/pending`). It reads run F3's database, which `make` built at 8 threads from an empty
+named. S6 is the last sign-off (not signed off: SIGNOFF FAIL only because the pending row for
+clock-pin slew had nothing left under it, which is removed since; every other miss lies under a
+row of `signoff/pending`). It reads run F15's final database: S5's build folder (below) with the
+fix stage of 54caaae (`runs/f12_f13_fix_stage.rst`, short excerpt `runs/s6_signoff.txt`). S5
+reads run F3's database, which `make` built at 8 threads from an empty
 build folder in a clean clone of 644eb32 through synthesis, placement, the tree, global and
 detailed routing and the antenna report (RTL 665dc03, the merger mapped apart, the channel's west
 mouths blocked at placement), with the post-route repair and the finish run again at b4a77b8,
@@ -24,15 +27,14 @@ whose repair frees scan_en during its slew repair (`runs/s5_signoff_repair.rst`)
 sign-off of F3's own repair (644eb32), S3 of the same route before any repair, S1 (RTL c9639ee,
 J3's route) the sign-off before, and R7 the last of the frozen RTL (b5c0ece). Since aeee7d4 a
 fix stage (`make fix`) follows the post-route repair and makes the last edits on the routed
-database with only the changed nets routed again; it has not yet run to the end
-(`runs/e5_e9_post_route_fix.rst`).
+database with only the changed nets routed again; F15 ran it to the end for the first time.
 
 | target | specification | base revision, 12.5 ns | ECO revision, 12.0 ns |
 |---|---|---|---|
-| setup at ss | met | sign-off: -0.216 ns, 22 endpoints, TNS -1.58 ns, worst in the merge loop, `u_ingress.window_before` to `u_merger.table_tail` (S5, b4a77b8). F3's own repair: -0.157 ns, 9 endpoints, TNS -0.70 ns, worst from the merger's newest end into index group 3's slot search (S4, 644eb32). Before the post-route repair: -0.383 ns, 74 endpoints (S3). S1 (RTL c9639ee): -0.870 ns, 581 endpoints, merge loop worst. R7 (b5c0ece): -1.743 ns, 1,772 endpoints. At placement with ideal clocks: -0.054 ns, 1 endpoint (F3); the merge loop meets 12.0 ns by 1.067 ns (P12, f02a48c) | not started. S5 at 12.0 ns (`make eco-set`): see the 12.0 ns failing set under Status |
-| hold, every corner | 0.05 ns uncertainty | sign-off: +0.021 ns at ff, +0.094 ns at tt, +0.287 ns at ss, met in every mode and corner (S5). S4 +0.023 ns. S3 +0.036 ns, S1 +0.032 ns; R7 -0.704 ns | not started |
-| core_clk skew | at most 0.50 ns at ss (plan) | clock check on S5's final database: 0.614 ns at ss (4.047 to 4.661 ns), fails; sign-off's figure 0.615 ns. S4 0.586 ns, S3 0.697 ns, S1 0.713 ns, R7 1.65 ns. Trial R2 (three rounds of the repair's skew step): 0.461 ns on the step's parasitics, 0.581 ns after the fresh route | frozen with the base |
-| clock tree, sign-off | clock-pin slew 150 ps at tt, port registers within 0.5 ns | 10 pins over 150 ps, worst 266.2 ps, all on one leaf net routed on met1 and met2; port registers within the window, 0.405 ns (S5). S4 10 pins, worst 288.9 ps; S1 31 pins; R7 135 pins | frozen with the base |
+| setup at ss | met | sign-off: -0.106 ns, 7 endpoints, TNS -0.40 ns, worst from the merger's newest end into index group 3's slot search (S6, 54caaae). S5 (b4a77b8): -0.216 ns, 22 endpoints, TNS -1.58 ns, worst in the merge loop, `u_ingress.window_before` to `u_merger.table_tail` (S5, b4a77b8). F3's own repair: -0.157 ns, 9 endpoints, TNS -0.70 ns, worst from the merger's newest end into index group 3's slot search (S4, 644eb32). Before the post-route repair: -0.383 ns, 74 endpoints (S3). S1 (RTL c9639ee): -0.870 ns, 581 endpoints, merge loop worst. R7 (b5c0ece): -1.743 ns, 1,772 endpoints. At placement with ideal clocks: -0.054 ns, 1 endpoint (F3); the merge loop meets 12.0 ns by 1.067 ns (P12, f02a48c) | not started. S6 at 12.0 ns (`make eco-set`): -0.606 ns, 314 endpoints, 2,277 instances on their worst paths against a budget of 1,906 |
+| hold, every corner | 0.05 ns uncertainty | sign-off: +0.038 ns worst, met in every mode and corner (S6). S5: +0.021 ns at ff, +0.094 ns at tt, +0.287 ns at ss, met in every mode and corner (S5). S4 +0.023 ns. S3 +0.036 ns, S1 +0.032 ns; R7 -0.704 ns | not started |
+| core_clk skew | at most 0.50 ns at ss (plan) | clock check on F15's final database (54caaae): core_clk 0.451 ns at ss (4.212 to 4.663 ns), passes; axi_clk 0.774 ns, fails (the fix stage's leaf split, not balanced). S5's: 0.614 ns at ss (4.047 to 4.661 ns), fails; sign-off's figure 0.615 ns. S4 0.586 ns, S3 0.697 ns, S1 0.713 ns, R7 1.65 ns. Trial R2 (three rounds of the repair's skew step): 0.461 ns on the step's parasitics, 0.581 ns after the fresh route | frozen with the base |
+| clock tree, sign-off | clock-pin slew 150 ps at tt, port registers within 0.5 ns | no pin over 150 ps, port registers within their window (S6, clocks check: everything passes but the stale pending row). S5: 10 pins over 150 ps, worst 266.2 ps, all on one leaf net routed on met1 and met2; port registers within the window, 0.405 ns (S5). S4 10 pins, worst 288.9 ps; S1 31 pins; R7 135 pins | frozen with the base |
 | link rate, sustained | 1000 words per 1000 cycles | 1000 (sign-off bench `workload`, S5, RTL 665dc03) | same RTL |
 | fragment latency | at most 6 cycles | 5 (sign-off bench `latency`, S5) | same RTL |
 | request latency | at most 11 cycles | 11 (sign-off bench `latency`, S5) | same RTL |
@@ -41,23 +43,41 @@ database with only the changed nets routed again; it has not yet run to the end
 | size | 74,000 cells (locked ceiling) | 72,194 cells in sign-off's count, 94,577 placed with the tree, buffers and taps, 54.9% utilization (S4); 72,202 in synthesis (F3, P12) | not started |
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (sign-off mutants check, S5) | same RTL |
 | line and branch coverage | 90% | 100% of lines, 99.4% of branches (S5) | same RTL |
-| routing | no overflow, no violation | DRC and LVS pass at sign-off (S5, S4); the post-route repair's fresh route reached 0 violations after 22 iterations (F3); the route stage's detailed route reached 0 after 23 iterations in 68 minutes (F3). F2 without the west mouths' blockages: 985 violations after 16 iterations, ended unfinished. Layers: 67.4% of the wire on met1 and met2, 5.6% on met4 (S5) | not started |
-| antennas | no violation | 403 nets (S5); 385 (S4); 452 before the post-route repair (S3); S1 520, R7 540 | not started |
-| slew and capacitance | Liberty's and 0.75 ns | 221 pins over in slew at ss, 13 at tt, 5 at ff; 1 over capacitance, 34.9 fF on queue SRAM 0's dout1[5] (S5). S4 with scan_en held in the repair: 880, 96 and 46 (660 of those at ss on the scan-enable network) and 1 at 32.67 fF; S3 844 and none; S1 1,167 and 6 | not started |
+| routing | no overflow, no violation | DRC and LVS pass at sign-off (S6, S5, S4); the fix stage's local routes reached 0 violations, the slow session's in 9 iterations and 1,320 s (F15); the post-route repair's fresh route reached 0 violations after 22 iterations (F3); the route stage's detailed route reached 0 after 23 iterations in 68 minutes (F3). F2 without the west mouths' blockages: 985 violations after 16 iterations, ended unfinished. Layers: 67.4% of the wire on met1 and met2, 5.6% on met4 (S5) | not started |
+| antennas | no violation | 32 nets (S6, fix stage's diodes); 403 nets (S5); 385 (S4); 452 before the post-route repair (S3); S1 520, R7 540 | not started |
+| slew and capacitance | Liberty's and 0.75 ns | 226 pins over in slew at ss, 13 at tt, 5 at ff; 1 over capacitance, 34.9 fF (S6). S5: 221 pins over in slew at ss, 13 at tt, 5 at ff; 1 over capacitance, 34.9 fF on queue SRAM 0's dout1[5] (S5). S4 with scan_en held in the repair: 880, 96 and 46 (660 of those at ss on the scan-enable network) and 1 at 32.67 fF; S3 844 and none; S1 1,167 and 6 | not started |
 | static IR drop | 3% per rail, each SRAM at 3 mW | 0.51% (9.18 mV, S5). S4 0.51%, S1 0.58% | not started |
-| power on the workload | | 145.10 mW at tt (S5). S4 145.11 mW, S1 156.55 mW | not started |
+| power on the workload | | 145.66 mW at tt (S6). 145.10 mW (S5). S4 145.11 mW, S1 156.55 mW | not started |
 | change budget | at most 2% of instances | | not started (the check fails on its bad input, `make eco-budget-bad`) |
 
 ## Status
 
 Nothing is signed off, and release 1.0 has not been made. The base revision does not yet close
-at 12.5 ns. Its last sign-off (S5, on F3's routed database with the post-route repair of
-b4a77b8) ends SIGNOFF OPEN: setup misses by 0.216 ns on 22 endpoints, and antenna (403 nets),
-slew (221 pins at ss), capacitance (1 pin), clock-pin slew (10 pins) and the record stay open,
-each listed in `signoff/pending` with its figure. Hold, port skew, DRC, LVS, routing, IR drop,
-power, equivalence, the benches, mutants and coverage pass. Of the project's own checks on S5's
-final database, the scan shift and four-state checks pass and the clock check fails (core_clk
-skew 0.614 ns at ss).
+at 12.5 ns. Its last sign-off (S6, commit 54caaae, on run F15: S5's database with the fix stage
+run to the end) ends SIGNOFF FAIL on one item, the pending row for clock-pin slew, under which
+nothing fails any more and which is removed since; with it gone the same figures read SIGNOFF
+OPEN. Setup misses by 0.106 ns on 7 endpoints (S5: 0.216 ns on 22), and antenna (32 nets, S5
+403), slew (226 pins at ss), capacitance (1 pin) and the record stay open, each listed in
+`signoff/pending` with its figure. Hold, clock-pin slew, port skew, DRC, LVS, routing, IR drop,
+power, equivalence, the benches, mutants and coverage pass. Of the project's own checks on
+F15's final database, the four-state check passes; the clock check fails on axi_clk (0.774 ns
+at ss; core_clk 0.451 ns passes, S5 0.614 ns); the scan-shift check failed once beside
+sign-off with an empty simulation log, cause not found, and passed when run again alone.
+
+Closed in the latest runs (F12 to F15, `runs/f12_f13_fix_stage.rst`):
+
+- The fix stage runs to the end. Its local guides had given an unchanged pin outside its net's
+  stored guides a box to the nearest covered pin, up to 625 x 466 um on met1 to met4, and the
+  slow session's route stood at 412 violations after 11 iterations (F13); with a box to the
+  nearest stored guide instead (54caaae) it reached 0 in 9 iterations (F15), and the split of
+  the AXI slave's slow clock leaf (185e790) removed the met2 short against queue SRAM 1 that F9
+  could not route away.
+- The slow session's slew repair is a setting, off by default (832bd3e): with it, F12 routed
+  1,260 nets against 795 and stood at 230 violations after 22 iterations. It has not been run
+  with the guides of 54caaae.
+- The fix report stops when the router's report is missing (7206c52), seen to fail on a
+  missing file.
+- `make views` built every hand-off view of S5's database in 8 minutes at 2 threads (V1).
 
 The machine was replaced after runs F2 and P15, whose databases were lost, and every database
 was rebuilt from committed files: run F3 built every stage with `make` at 8 threads from an
@@ -161,8 +181,15 @@ Closed since R7:
   (19:25 to 19:54), beside F3's 8-thread run. Since then only the post-route repair stage
   (flow/repair.tcl) and the records changed, which CI does not run.
 
-Open:
+Open (the items below were written on S5's figures; S6's are in the targets table, in the
+pending rows and in `runs/f12_f13_fix_stage.rst`):
 
+- axi_clk's skew is 0.774 ns at ss on F15's final database (limit 0.50 ns): the fix stage's split
+  puts a clkbuf_8 ahead of 15 of the AXI slave leaf's registers and its skew step balances
+  core_clk only.
+- No ECO round has run on S6's database, and none has been routed to the end: E11 (round 1 on
+  S5's database, with the long local guides) stood at 95 violations after 32 iterations and was
+  stopped.
 - Setup misses 12.5 ns by 0.216 ns on 22 endpoints at sign-off (S5), in the merge loop
   (`u_ingress.window_before` to `u_merger.table_tail`); F3's own repair had left -0.157 ns on 9
   endpoints from the merger's newest end into index group 3's slot search (S4), and the same
@@ -197,8 +224,7 @@ Open:
   session ended at the same marker and F9 has no final database
   (`runs/f9_f11_fix_stage.rst`). Since then the slow session also repairs slew (ddb7efd), splits
   a slow clock leaf at its far registers with a clkbuf_8 instead of moving it across a macro
-  (185e790, run F11, unfinished), and a session after markers keeps every wire (3c42731). The
-  fix report counts a missing router report as no markers, which is listed as a weakness.
+  (185e790, run F11, unfinished), and a session after markers keeps every wire (3c42731).
 - Routing a change on a routed database: the post-route repair routes the whole block again
   from a fresh global route once its repairs are made (trial M6). Routing only the changed nets
   stalled on J3's and S1's databases (M4, M5, J5, E4), before the west mouths were blocked at
