@@ -265,7 +265,7 @@ FIX_CORNERS := ss_100C_1v60 ff_n40C_1v95
 FIX_SLEW_REPAIR ?= 0
 
 $(STAMPS)/fix: FORCE $(BUILD)/5_repair.odb
-	$(call stamp,$(BUILD)/5_repair.odb flow/fix.tcl flow/local_edits.tcl flow/fix_route.tcl flow/route_local.sh flow/fix_report.tcl flow/route_changes.tcl flow/clock_skew.tcl flow/reroute.tcl flow/antenna_buffers.tcl flow/sram_antennas.tcl flow/route_layers.tcl $(LATE_INPUTS),$(PHYSICAL_SETTINGS) $(FIX_CORNERS) FIX_SLEW_REPAIR=$(FIX_SLEW_REPAIR))
+	$(call stamp,$(BUILD)/5_repair.odb flow/fix.tcl flow/fix_extract.tcl flow/local_edits.tcl flow/fix_route.tcl flow/route_local.sh flow/fix_report.tcl flow/route_changes.tcl flow/clock_skew.tcl flow/reroute.tcl flow/antenna_buffers.tcl flow/sram_antennas.tcl flow/route_layers.tcl $(LATE_INPUTS),$(PHYSICAL_SETTINGS) $(FIX_CORNERS) FIX_SLEW_REPAIR=$(FIX_SLEW_REPAIR))
 
 $(BUILD)/5_1_fix.odb: $(STAMPS)/fix
 	@mkdir -p $(LOGS) $(REPORTS)

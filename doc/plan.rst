@@ -565,6 +565,13 @@ flow's extraction, because sign-off's extraction read the worst setup slack of J
 database 0.17 ns lower than the flow's (-0.870 against -0.698 ns, run S1). The margin also leaves
 the 12.0 ns ECO fewer endpoints to repair.
 
+The fix stage after it repairs setup at ss with a margin of 0.25 ns on the kit's own extraction
+rules for the corner and the kit's via resistances, which read S5's database at -0.216 ns on 22
+endpoints, as sign-off did, where the flow's extraction read -0.073 ns. Of the margin, about
+0.14 ns is the loss between the fix stage's estimate of the nets that it changes and their routes:
+in F15 the repair reached about +0.03 ns on the kit's rules and sign-off read -0.106 ns after
+routing (S6). The rest is room for the ECO.
+
 ECO rounds
 ----------
 

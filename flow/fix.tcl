@@ -7,6 +7,7 @@ source flow/route_layers.tcl
 source flow/route_changes.tcl
 source flow/clock_skew.tcl
 source flow/local_edits.tcl
+source flow/fix_extract.tcl
 set block [ord::get_db_block]
 
 # POST-ROUTE FIX
@@ -47,17 +48,32 @@ proc report_fix {stage} {
 
 # FAR CLOCK LEAVES
 # A leaf net whose register clock pins reach slew_limit at ss and whose driver stands over reach
-# um from some of them gets a clkbuf_8 in the middle of those far sinks, which then drive from
-# it. On S5's database the AXI slave's leaf (clock_balance_3845024) had its clkbuf_16 south of
-# queue SRAM 1 and ten of its registers 500 to 670 um north of it. Moved to met3 and met4, its
-# route crossed the SRAM and kept one met2 short against the macro through 41 iterations and
-# two more sessions (run F9). With the buffer, only a single-load net goes the long way, on the
-# net's stored guides, and the registers' slew comes from a buffer beside them. This runs ahead
-# of the skew step, so that the step and the setup repair see the new arrivals. Returns the
-# leaves split.
-proc clock_leaves_split {slew_limit reach} {
+# um from some of them is split at those far sinks. On S5's database the AXI slave's leaf
+# (clock_balance_3845024) had its clkbuf_16 south of queue SRAM 1 and ten of its registers 500 to
+# 670 um north of it. Moved to met3 and met4, its route crossed the SRAM and kept one met2 short
+# against the macro through 41 iterations and two more sessions (run F9).
+# The far sinks join the nearest other leaf of the same clock whose driver stands within reach
+# um of their centre and which then has at most max_sinks sinks. Only where there is none do they
+# get a clkbuf_8 in their middle, driven from their old leaf. In F15 both far groups got such a
+# buffer: behind the clkbuf_16 and a single-load wire of 590 um, the AXI slave's nine far
+# registers were clocked at 4.806 ns at ss, against 4.459 ns for the latest axi_clk register
+# before the split and 4.032 ns for the earliest, and axi_clk's skew rose from 0.426 to 0.774 ns.
+# The AXI slave's other leaves stand beside those registers. The buffers go in here, ahead of the
+# skew step, so that the step and the setup repair see their arrivals. The joins are odb edits,
+# and the resizer's next command after such an edit stops with EST-0104 (inconsistent parasitics
+# state; seen on this step's first trial on S5's database), so they are returned as a list and
+# made by clock_leaves_join after the last resizer command. Neither the skew step nor the setup
+# repair sees them; the fast session's hold repair does.
+proc clock_leaves_split {slew_limit reach max_sinks} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  # Each leaf's clock, from the registers' clock arrivals
+  set leaf_clock [dict create]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      dict set leaf_clock [get_full_name [get_nets -of_objects $pin]] $clock
+    }
+  }
   set nets [dict create]
   foreach pin [sta::all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
@@ -65,6 +81,8 @@ proc clock_leaves_split {slew_limit reach} {
     dict set nets [get_full_name [get_nets -of_objects $pin]] 1
   }
   set split {}
+  set joins {}
+  set joined [dict create]
   foreach name [dict keys $nets] {
     set pins [get_pins -of_objects [get_nets $name]]
     set driver {}
@@ -73,7 +91,8 @@ proc clock_leaves_split {slew_limit reach} {
         set driver $pin
       }
     }
-    if {$driver eq ""} continue
+    if {$driver eq "" || ![dict exists $leaf_clock $name]} continue
+    set clock [dict get $leaf_clock $name]
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] dx dy
     set far {}
     set xs {}
@@ -89,13 +108,69 @@ proc clock_leaves_split {slew_limit reach} {
     if {![llength $far]} continue
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
+
+    # The nearest other leaf of the same clock
+    set target {}
+    set best {}
+    dict for {leaf leaf_clock_name} $leaf_clock {
+      if {$leaf eq $name || $leaf_clock_name ne $clock} continue
+      set leaf_pins [get_pins -of_objects [get_nets $leaf]]
+      set leaf_driver [get_pins -of_objects [get_nets $leaf] -filter "direction == output"]
+      if {[llength $leaf_driver] != 1} continue
+      set sinks [expr {[llength $leaf_pins] - 1 + [llength $far]}]
+      if {[dict exists $joined $leaf]} {
+        incr sinks [dict get $joined $leaf]
+      }
+      if {$sinks > $max_sinks} continue
+      set leaf_cell [get_cells -of_objects $leaf_driver]
+      if {![string match *clkbuf* [get_property $leaf_cell ref_name]]} continue
+      lassign [[sta::sta_to_db_inst $leaf_cell] getLocation] lx ly
+      set distance [expr {(abs($lx / double($dbu) - $x) + abs($ly / double($dbu) - $y))}]
+      if {$distance > $reach || ($best ne "" && $distance >= $best)} continue
+      set best $distance
+      set target $leaf
+    }
+    if {$target ne ""} {
+      puts [format "fix: clock leaf %s split, %d far sinks at (%.1f, %.1f) to join leaf %s (driver %.1f um away)" \
+        $name [llength $far] $x $y $target $best]
+      set far_terms [lmap pin $far {set iterm [sta::sta_to_db_pin $pin]; list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+      lappend joins $far_terms [[sta::sta_to_db_net [get_nets $target]] getName]
+      dict incr joined $target [llength $far]
+      lappend split [[sta::sta_to_db_net [get_nets $name]] getName] [[sta::sta_to_db_net [get_nets $target]] getName]
+      continue
+    }
     set buffer [clock_skew_name $block]
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net $name -load_pins $far \
       -buffer_name $buffer -net_name $buffer -location [list $x $y]
     puts [format "fix: clock leaf %s split, %d far sinks driven by %s at (%.1f, %.1f)" $name [llength $far] $buffer $x $y]
     lappend split [[sta::sta_to_db_net [get_nets $name]] getName]
   }
-  return $split
+  return [list $split $joins]
+}
+
+# The joins that clock_leaves_split planned: each far sink leaves its net for the target leaf.
+proc clock_leaves_join {joins} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach {pins target} $joins {
+    set net [$block findNet $target]
+    if {$net eq "NULL"} {
+      error "fix: clock leaf $target to join is missing"
+    }
+    foreach term $pins {
+      lassign $term inst_name mterm
+      set inst [$block findInst $inst_name]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $mterm]}]
+      if {$iterm eq "NULL"} {
+        error "fix: clock pin $inst_name/$mterm to join $target is missing"
+      }
+      $iterm disconnect
+      $iterm connect $net
+      incr count
+    }
+    puts "fix: [llength $pins] far sinks joined clock leaf $target"
+  }
+  return $count
 }
 
 # CLOCK LEAVES ON THE UPPER LAYERS
@@ -155,25 +230,42 @@ proc clock_leaves_up {slew_limit skip} {
 
 # EXTRACTED PARASITICS
 # As in the post-route repair: the placement estimate first, for the nets that the edits create.
+# The extraction takes the kit's rules for the corner (flow/fix_extract.tcl says why).
 estimate_parasitics -placement
 set spef [file dirname $::env(STAGE_OUTPUT)]/fix_$corner.spef
 file delete $spef
-read_extracted $stage_input $spef
+read_extracted_kit $stage_input $spef
 report_stage fix_${corner}_before
 report_fix fix_${corner}_before
 
 set before [layout_snapshot]
 set report [open $report_dir/fix_${corner}_edits.txt w]
 if {$corner eq $slow_corner} {
-  set split [clock_leaves_split 0.18 200]
-  puts $report "clock leaves split at far sinks: [llength $split]"
+  # The far leaves and the skew step work on the flow's extraction, as the project's clock check
+  # reads the block and as in F15, whose core_clk skew after routing passed that check (0.451 ns).
+  # On the kit's extraction the same step, in its trial on S5's database, made 326 delays against
+  # F15's 169 and left 0.565 ns on its own estimate (the estimate of F15's step: 0.464 ns). The
+  # kit's extraction is then read again for the setup repair and the rest; the nets that the step
+  # made keep no parasitics from it, and the SPEF's pins that moved to a new buffer are not
+  # found on their old nets.
+  set flow_spef [file dirname $::env(STAGE_OUTPUT)]/fix_${corner}_flow.spef
+  file delete $flow_spef
+  read_extracted $stage_input $flow_spef
+  file delete $flow_spef
+  lassign [clock_leaves_split 0.18 200 32] split joins
+  puts $report "clock leaves split at far sinks, or joined by them: [llength $split]"
 
   # Skew: delays only, in one round, with the post-route repair's window.
   lassign [repair_clock_skew core_clk $corner 0.46 0] bypassed delayed
   puts $report "core_clk leaves delayed: $delayed"
+  read_spef $spef
 
-  # Setup: sizing and pin swaps only, so that every change stays local.
-  repair_timing -setup -setup_margin 0.17 -sequence sizeup,swap -skip_last_gasp
+  # Setup: sizing and pin swaps only, so that every change stays local. The margin is 0.25 ns on
+  # the kit's extraction: in F15 this repair reached +0.175 ns on the flow's extraction, which read
+  # 5_repair.odb 0.143 ns better than the kit's rules (-0.073 against -0.216 ns; the kit's value
+  # is S5's sign-off figure), so about +0.03 ns on the kit's; sign-off then read -0.106 ns on the
+  # routed result, a loss of about 0.14 ns from the estimate of the changed nets to their routes.
+  repair_timing -setup -setup_margin 0.25 -sequence sizeup,swap -skip_last_gasp
 
   # Slew and capacitance, with scan_en and test_mode free, since the resizer leaves a net under
   # a constant case alone. The post-route repair's own repair_design is followed by its full
@@ -209,6 +301,9 @@ if {$corner eq $slow_corner} {
   set antennas_before [check_antennas -report_file $report_dir/fix_${corner}_antennas_before.txt]
   lassign [fix_antennas $report_dir/fix_${corner}_antennas_before.txt] diodes gates
   puts $report "antenna nets before: $antennas_before; diodes added: $diodes; sinks for larger gates: $gates"
+
+  # Far clock sinks join their new leaves (clock_leaves_split).
+  puts $report "far clock sinks moved to another leaf: [clock_leaves_join $joins]"
 } else {
   repair_timing -hold -hold_margin 0.02
   unset_case_analysis [get_ports scan_en]
