@@ -51,16 +51,17 @@ proc find_iterm {name} {
 # 2,774, so each such gate whose ratio is below 0.85 x 2,774 gets one beside it. The others
 # already count the driver's diffusion, where a diode adds only about 6%: their gates get larger
 # ones (flow/antenna_buffers.tcl), except on clock nets and setup-critical paths. Given a list
-# of nets, only violations on those nets are fixed. Returns the counts of diodes and of sinks
-# given to antenna_buffers.
-proc fix_antennas {report {only {}}} {
+# of nets, only violations on those nets are fixed. With gates 0, every violating gate gets a
+# diode and none a larger gate (the fix stage's fast session, which times at ff). Returns the
+# counts of diodes and of sinks given to antenna_buffers.
+proc fix_antennas {report {only {}} {gates 1}} {
   set block [ord::get_db_block]
   set diode_pins [dict create]
   set sinks [dict create]
   foreach violation [antenna_violations $report] {
     lassign $violation net pin layer ratio limit
     if {[llength $only] && $net ni $only} continue
-    if {$limit < 500 && $ratio < 0.85 * 2774} {
+    if {!$gates || ($limit < 500 && $ratio < 0.85 * 2774)} {
       dict set diode_pins $pin $net
     } else {
       dict set sinks $pin $net
@@ -90,7 +91,8 @@ proc fix_antennas {report {only {}}} {
 # Each changed net gets, for each of its pins on a changed instance, a guide box on met1 to met4
 # over that pin and the nearest pin of the net on an unchanged instance (or on any other pin, if
 # all are changed), 2 um wider on each side. Where that pin lies over 20 um away, the box is
-# 8 um around the changed pin alone, where the net's stored guides lie: boxes from a resized
+# 8 um around the changed pin alone, where the net's stored guides lie, with a bridge box to
+# the nearest stored guide where it misses them (guide_bridge): boxes from a resized
 # antenna gate to its far driver crossed SRAMs and straps, and 4 such nets gave 307 of the 714
 # markers that trial E9 left after four iterations. A pin on an unchanged instance outside every
 # stored guide of its net gets a box from the pin to the nearest point of the nearest stored
@@ -169,26 +171,9 @@ proc local_guides {changed nets} {
     foreach pin $pins inside $covered {
       lassign $pin x y new
       if {!$inside && !$new} {
-        set best ""
-        set best_distance 0
-        foreach stored_box $stored {
-          lassign $stored_box x1 y1 x2 y2
-          set cx [expr {min(max($x, $x1), $x2)}]
-          set cy [expr {min(max($y, $y1), $y2)}]
-          set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-          if {$best eq "" || $distance < $best_distance} {
-            set best [list $cx $cy]
-            set best_distance $distance
-          }
+        if {[guide_bridge $net $layers $stored $x $y 0 $margin]} {
+          incr count
         }
-        if {$best eq ""} continue
-        lassign $best ox oy
-        set box [odb::new_Rect [expr {min($x, $ox) - $margin}] [expr {min($y, $oy) - $margin}] \
-          [expr {max($x, $ox) + $margin}] [expr {max($y, $oy) + $margin}]]
-        foreach layer $layers {
-          odb::dbGuide_create $net $layer $layer $box 0
-        }
-        incr count
         continue
       }
       if {!$new} continue
@@ -207,10 +192,16 @@ proc local_guides {changed nets} {
       lassign $best ox oy
       if {$best_distance > $reach} {
         # A far pin: the box stays around the changed pin, wide enough to meet the net's
-        # stored guides over its old place.
+        # stored guides over its old place, and where it does not, a bridge box runs from the
+        # pin to the nearest stored guide. ECO round 1 on S6's database (run E12) stopped with
+        # DRT-0218 (guide not connected to design) on ten nets: a repeater that the round put
+        # 30 um beside its input net's stored guides got only the 8 um box.
         set ox $x
         set oy $y
         set pad $far_margin
+        if {[guide_bridge $net $layers $stored $x $y $far_margin $margin]} {
+          incr count
+        }
       } else {
         set pad $margin
       }
@@ -223,6 +214,36 @@ proc local_guides {changed nets} {
     }
   }
   return $count
+}
+
+# A box on met1 to met4 from the pin at x y to the nearest point of the nearest stored guide of
+# the net, where that point lies farther than reach from the pin. Returns 1 if it made one.
+proc guide_bridge {net layers stored x y reach margin} {
+  set best ""
+  set best_distance 0
+  foreach stored_box $stored {
+    lassign $stored_box x1 y1 x2 y2
+    set cx [expr {min(max($x, $x1), $x2)}]
+    set cy [expr {min(max($y, $y1), $y2)}]
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $cx $cy]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  lassign $best ox oy
+  if {max(abs($ox - $x), abs($oy - $y)) <= $reach} {
+    return 0
+  }
+  set box [odb::new_Rect [expr {min($x, $ox) - $margin}] [expr {min($y, $oy) - $margin}] \
+    [expr {max($x, $ox) + $margin}] [expr {max($y, $oy) + $margin}]]
+  foreach layer $layers {
+    odb::dbGuide_create $net $layer $layer $box 0
+  }
+  return 1
 }
 
 # Legalizes the changes and prepares their nets for routing: the changed nets and every reset net
