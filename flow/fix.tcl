@@ -309,6 +309,15 @@ if {$corner eq $slow_corner} {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0.02
   set_case_analysis 0 [get_ports scan_en]
+
+  # A second round of diodes on the slow session's routed result, after the hold repair (the
+  # diodes are odb edits). In F15 32 nets broke an antenna rule after the slow session's route,
+  # each with a side-area ratio of 401.5 to 2,662 against 400, the limit of a gate without a
+  # diode (a diode_2 raises it to about 2,774), and three more gates against 2,956 and 3,669; the
+  # fast session only repaired hold and left them.
+  set antennas_before [check_antennas -report_file $report_dir/fix_${corner}_antennas_before.txt]
+  lassign [fix_antennas $report_dir/fix_${corner}_antennas_before.txt {} 0] diodes gates
+  puts $report "antenna nets before: $antennas_before; diodes added: $diodes"
 }
 lassign [prepare_local $before] changed nets resets
 puts $report "instances new, resized or moved: [llength $changed]; nets with changed pins, to route again: [llength $nets]; reset nets routed again with them: $resets"
