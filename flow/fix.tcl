@@ -173,6 +173,140 @@ proc clock_leaves_join {joins} {
   return $count
 }
 
+# SLEW AND CAPACITANCE, NET BY NET
+# The pins over their slew or capacitance limit on the parasitics loaded, from the timer's
+# report. S7 (F16's final database) had 223 pins over 0.75 ns at ss on about 80 nets, most of
+# them 0.75 to 0.90 ns on nets of 1 to 10 loads behind a buf_4 to buf_12, three scan-enable
+# branches of 43 to 74 loads behind a buf_16 or clkbuf_16 (up to 1.05 ns), the test_mode port's
+# own net (2.14 ns; the port drives three antenna buffers and two muxes and gets no input
+# buffer, since the flow's buffer_ports skips an input under case analysis), a clock trunk net
+# (0.77 ns), and one SRAM output over its capacitance limit (queue SRAM 0's dout1[5], 34.9 fF).
+# The stage's repair_design fixes them with more buffers than it needs: 122 buffers in 205 nets
+# and 100 resized cells in F17, whose 1,545 nets to route stalled the route (F18: 311 violations
+# after 17 iterations). Here each such net gets one edit: its driver the next larger size of
+# its cell (at least twice the drive where the kit has one), or, where the driver is a port, a
+# macro or already the largest size, a buf_16 (buf_8 at a macro pin) that drives the loads over
+# the limit, beside the driver for a port or macro and at their centre otherwise. Clock nets are
+# left to the tree's own steps. Returns the counts of resized drivers and of buffers.
+proc check_violators {kind} {
+  sta::redirect_string_begin
+  report_check_types -$kind -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^\s*(\S+)\s+[0-9.eE+-]+\s+[0-9.eE+-]+\s+-?[0-9.eE+-]+\s+\(VIOLATED\)} $line -> pin]} {
+      error "fix: a violation in a line of the $kind report not understood: $line"
+    }
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+proc larger_master {master} {
+  if {![regexp {^([a-z0-9_]*[a-z0-9])_(\d+)$} $master -> base size]} {
+    return ""
+  }
+  set barred [dont_use_cells]
+  set sizes {}
+  foreach lib_cell [get_lib_cells */${base}_*] {
+    set name [get_name $lib_cell]
+    if {$name in $barred} continue
+    if {[regexp "^${base}_(\\d+)\$" $name -> other] && $other > $size} {
+      lappend sizes $other
+    }
+  }
+  if {![llength $sizes]} {
+    return ""
+  }
+  set sizes [lsort -integer -unique $sizes]
+  foreach other $sizes {
+    if {$other >= 2 * $size} {
+      return ${base}_$other
+    }
+  }
+  return ${base}_[lindex $sizes end]
+}
+
+proc repair_nets_over_limits {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach kind {max_slew max_capacitance} {
+    foreach name [check_violators $kind] {
+      set pin [get_pins -quiet $name]
+      if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+      } else {
+        set net [get_nets -quiet $name]
+      }
+      if {$net eq ""} {
+        error "fix: $kind violator $name has no net"
+      }
+      set net_name [get_full_name $net]
+      if {$pin ne "" && [get_property $pin direction] eq "input"} {
+        dict lappend nets $net_name $pin
+      } else {
+        dict lappend nets $net_name {}
+      }
+    }
+  }
+  set resized 0
+  set buffers 0
+  dict for {net_name over} $nets {
+    if {[regexp {^(clknet_|clock_)} $net_name]} continue
+    set net [get_nets $net_name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set over [lsearch -all -inline -not $over {}]
+    if {![llength $over]} {
+      set over $loads
+    }
+    if {[llength $driver] > 1} continue
+    set cell [expr {$driver eq "" ? "" : [get_cells -of_objects $driver]}]
+    set master [expr {$cell eq "" ? "" : [get_property $cell ref_name]}]
+    if {$cell ne "" && [regexp {^(clkbuf_|clock_)} [get_name $cell]]} continue
+    set larger [expr {$master eq "" || [string match sky130_sram* $master] ? "" : [larger_master $master]}]
+    if {$larger ne ""} {
+      replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+      puts "fix: $net_name driver [get_full_name $cell] $master to $larger"
+      incr resized
+      continue
+    }
+    if {$driver eq "" || [string match sky130_sram* $master]} {
+      # A port or a macro: the buffer stands beside it and drives every load.
+      if {$driver eq ""} {
+        set bterm [$block findBTerm $net_name]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+      } else {
+        set box [[sta::sta_to_db_pin $driver] getBBox]
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set over $loads
+      set buffer_cell [expr {$driver eq "" ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_8"}]
+    } else {
+      set xs {}
+      set ys {}
+      foreach pin $over {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+        lappend xs $px
+        lappend ys $py
+      }
+      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
+      set buffer_cell sky130_fd_sc_hd__buf_16
+    }
+    set name [clock_skew_name $block]
+    set name [string map {clock_skew_ slew_buffer_} $name]
+    insert_buffer -buffer_cell $buffer_cell -net $net_name -load_pins $over -buffer_name $name -net_name $name \
+      -location [list $x $y]
+    puts [format "fix: %s: %d loads driven by %s (%s) at (%.1f, %.1f)" $net_name [llength $over] $name $buffer_cell $x $y]
+    incr buffers
+  }
+  return [list $resized $buffers]
+}
+
 # CLOCK LEAVES ON THE UPPER LAYERS
 # The tree's own nets route on met3 and met4, but nets that the balancing steps made after the
 # tree are routed as signals. On S4's database one of them, a clkbuf_16's leaf to 11 of the AXI
@@ -279,6 +413,13 @@ if {$corner eq $slow_corner} {
   # (7206c52 on S5's database) the slow session's route began at 15,458 violations, against 9,449
   # in F9 without the step, and stood at 487 after 19 iterations, where F9 stood at 21 after 10;
   # its iterations then took 5 to 12 minutes each.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set nets_before [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  lassign [repair_nets_over_limits] resized buffers
+  puts $report "pins over slew and capacitance before the net-by-net repair: $nets_before; after, estimated:\
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] ($resized drivers resized, $buffers buffers)"
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+
   set design_before [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   if {![info exists ::env(FIX_SLEW_REPAIR)] || $::env(FIX_SLEW_REPAIR) ni {0 1}} {
     error "fix: FIX_SLEW_REPAIR must be 0 or 1"
