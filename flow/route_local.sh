@@ -6,7 +6,11 @@
 # followed by a new one from the same input, in which the named nets lose their wires first.
 # One that leaves markers after its capped iterations (status 4) is followed by a new one from
 # its own result, which keeps every wire and repairs the markers. The sixth session keeps what it
-# routed. FLOW_CORNER and OPENROAD come from the caller.
+# routed. A session that the router crashes (a status over 128; run F19's slow session stopped
+# with signal 11 in FlexGridGraph::search in its 10th iteration) is followed by a new one from
+# the same input whose router stops one iteration before the one that crashed, so that the
+# session after it starts from that result with every wire kept. FLOW_CORNER and OPENROAD come
+# from the caller.
 set -eu -o pipefail
 
 edited=$1
@@ -18,6 +22,7 @@ openroad=${OPENROAD:-openroad -no_init -no_splash -exit}
 
 rm -f "$work.nets" "$work.markers" "$routed" "$work".partial*
 input=$edited
+iterations=${FIX_ROUTE_ITERATIONS:-40}
 for attempt in 1 2 3 4 5 6; do
   status=0
   last=
@@ -25,10 +30,21 @@ for attempt in 1 2 3 4 5 6; do
     last=1
   fi
   FIX_ROUTE_INPUT=$input FIX_ROUTE_NETS=$work.nets FIX_ROUTE_MARKERS=$work.markers FIX_ROUTE_OUTPUT=$routed \
-  FIX_ROUTE_PARTIAL=$work.partial$attempt FIX_DRC=$drc_report FIX_ROUTE_LAST=$last \
+  FIX_ROUTE_PARTIAL=$work.partial$attempt FIX_DRC=$drc_report FIX_ROUTE_LAST=$last FIX_ROUTE_ITERATIONS=$iterations \
     $openroad flow/fix_route.tcl 2>&1 | tee "${log_prefix}_$attempt.log" || status=$?
+  iterations=${FIX_ROUTE_ITERATIONS:-40}
   if [ $status -eq 0 ]; then
     break
+  fi
+  if [ $status -gt 128 ]; then
+    crashed=$(grep -o 'Start [0-9]*[a-z]* [a-z ]*iteration' "${log_prefix}_$attempt.log" | tail -1 | grep -o '[0-9]*' | head -1 || true)
+    if [ -z "$crashed" ] || [ "$crashed" -le 1 ]; then
+      echo "route_local: attempt $attempt on $input crashed ($status) before its second iteration" >&2
+      exit 1
+    fi
+    iterations=$((crashed - 1))
+    echo "route_local: attempt $attempt crashed ($status) in iteration $crashed; the next attempt stops after $iterations"
+    continue
   fi
   if [ $status -eq 4 ]; then
     input=$work.partial$attempt
