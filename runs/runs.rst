@@ -991,3 +991,58 @@ not reach that figure.
      - 
      - 
      - 
+   * - T16
+     - S5's and F15's databases, working tree between 137d22e and d097061, 8 threads
+     - trials: the kit's extraction reads -0.216 ns on 22 endpoints (S5's database) and -0.1057 ns on 7 (F15's final), as sign-off did; far clock sinks joined to a near leaf take axi_clk from 0.457 to 0.310 ns on the estimate; setup repair on the kit's extraction to +0.155 ns
+     - -0.216
+     - -1.58
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``f16_f18_fix_stage.rst``
+   * - F16
+     - 665dc03, clean clone of d097061 with S5's build folder, 8 threads
+     - fix stage on the kit's extraction: slow session 0 markers in 2,500 s, fast 0 in 678 s; clock check passes (core_clk 0.469 ns, axi_clk 0.303 ns at ss on the flow's extraction); scan shift and four-state pass; sign-off S7: setup met, 28 antenna nets, 223 slew pins, 1 capacitance pin; SIGNOFF FAIL only from the stale setup pending row
+     - +0.048
+     - 0
+     - 259 (-0.452 ns), 1,944 instances
+     - +0.051
+     - -
+     - 0
+     - 95,329 instances
+     - ``f16_f18_fix_stage.rst``
+   * - F17
+     - 665dc03, clean clone of d097061 with S5's build folder, FIX_SLEW_REPAIR=1, 8 threads
+     - fix stage with repair_design: 122 buffers, 100 resized, 1,545 nets to route; route stopped with DRT-0218 on ten nets (a repeater's 8 um guide box missed its net's stored guides)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``f16_f18_fix_stage.rst``
+   * - F18
+     - 665dc03, clean clone of eb36b7d with S5's build folder, FIX_SLEW_REPAIR=1, 8 threads
+     - fix stage with repair_design and guide bridges: slow session's second route session 16,454 to 311 violations after 17 iterations, 745 after the 18th, stopped as not converging
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``f16_f18_fix_stage.rst``
+   * - E12
+     - F15's final database at 12.0 ns, clean clone of 137d22e, then of c99c3f9, 4 threads
+     - ECO round 1 on S6's database: estimate -0.606 to -0.277 ns with 374 instances; first attempt stopped with DRT-0218 on ten nets; with the guide bridges of c99c3f9 its route went from 12,606 to 263 violations in 23 iterations (still running at this record)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``f16_f18_fix_stage.rst``

@@ -9,16 +9,17 @@ returned fragments with a header, the departure time and a CRC-32 onto four 32-b
 implemented flat in sky130hd at 80 MHz (12.5 ns); the next stepping reaches 83.3 MHz (12.0 ns) by
 timing ECO on the routed database.
 
-![routed layout, signal wiring on met1 to met4 (run S5: F3's route, post-route repair of b4a77b8)](runs/layout.png)
+![routed layout, signal wiring on met1 to met4 (run F16's final database, commit d097061, signed off as S7)](runs/layout.png)
 
 ## Targets and results
 
 Figures name their run (records in `runs/`) and the commit they come from. Timing is sign-off's,
 on extracted parasitics with 5% derates, where the run reached sign-off; otherwise the stage is
-named. S6 is the last sign-off (not signed off: SIGNOFF FAIL only because the pending row for
-clock-pin slew had nothing left under it, which is removed since; every other miss lies under a
-row of `signoff/pending`). It reads run F15's final database: S5's build folder (below) with the
-fix stage of 54caaae (`runs/f12_f13_fix_stage.rst`, short excerpt `runs/s6_signoff.txt`). S5
+named. S7 is the last sign-off (not signed off: SIGNOFF FAIL only because the pending row for
+setup had nothing left under it, which is removed since; every other miss lies under a row of
+`signoff/pending`). It reads run F16's final database: S5's build folder (below) with the fix
+stage of d097061 (`runs/f16_f18_fix_stage.rst`, short excerpt `runs/s7_signoff.txt`). S6 read
+F15's, the fix stage of 54caaae (`runs/f12_f13_fix_stage.rst`, `runs/s6_signoff.txt`). S5
 reads run F3's database, which `make` built at 8 threads from an empty
 build folder in a clean clone of 644eb32 through synthesis, placement, the tree, global and
 detailed routing and the antenna report (RTL 665dc03, the merger mapped apart, the channel's west
@@ -31,10 +32,10 @@ database with only the changed nets routed again; F15 ran it to the end for the 
 
 | target | specification | base revision, 12.5 ns | ECO revision, 12.0 ns |
 |---|---|---|---|
-| setup at ss | met | sign-off: -0.106 ns, 7 endpoints, TNS -0.40 ns, worst from the merger's newest end into index group 3's slot search (S6, 54caaae). S5 (b4a77b8): -0.216 ns, 22 endpoints, TNS -1.58 ns, worst in the merge loop, `u_ingress.window_before` to `u_merger.table_tail` (S5, b4a77b8). F3's own repair: -0.157 ns, 9 endpoints, TNS -0.70 ns, worst from the merger's newest end into index group 3's slot search (S4, 644eb32). Before the post-route repair: -0.383 ns, 74 endpoints (S3). S1 (RTL c9639ee): -0.870 ns, 581 endpoints, merge loop worst. R7 (b5c0ece): -1.743 ns, 1,772 endpoints. At placement with ideal clocks: -0.054 ns, 1 endpoint (F3); the merge loop meets 12.0 ns by 1.067 ns (P12, f02a48c) | not started. S6 at 12.0 ns (`make eco-set`): -0.606 ns, 314 endpoints, 2,277 instances on their worst paths against a budget of 1,906 |
-| hold, every corner | 0.05 ns uncertainty | sign-off: +0.038 ns worst, met in every mode and corner (S6). S5: +0.021 ns at ff, +0.094 ns at tt, +0.287 ns at ss, met in every mode and corner (S5). S4 +0.023 ns. S3 +0.036 ns, S1 +0.032 ns; R7 -0.704 ns | not started |
-| core_clk skew | at most 0.50 ns at ss (plan) | clock check on F15's final database (54caaae): core_clk 0.451 ns at ss (4.212 to 4.663 ns), passes; axi_clk 0.774 ns, fails (the fix stage's leaf split, not balanced). S5's: 0.614 ns at ss (4.047 to 4.661 ns), fails; sign-off's figure 0.615 ns. S4 0.586 ns, S3 0.697 ns, S1 0.713 ns, R7 1.65 ns. Trial R2 (three rounds of the repair's skew step): 0.461 ns on the step's parasitics, 0.581 ns after the fresh route | frozen with the base |
-| clock tree, sign-off | clock-pin slew 150 ps at tt, port registers within 0.5 ns | no pin over 150 ps, port registers within their window (S6, clocks check: everything passes but the stale pending row). S5: 10 pins over 150 ps, worst 266.2 ps, all on one leaf net routed on met1 and met2; port registers within the window, 0.405 ns (S5). S4 10 pins, worst 288.9 ps; S1 31 pins; R7 135 pins | frozen with the base |
+| setup at ss | met | sign-off: met, +0.048 ns (S7, d097061; the fix stage repairs setup on the kit's extraction with a 0.25 ns margin). S6 (54caaae): -0.106 ns, 7 endpoints, TNS -0.40 ns, worst from the merger's newest end into index group 3's slot search. S5 (b4a77b8): -0.216 ns, 22 endpoints, TNS -1.58 ns, worst in the merge loop, `u_ingress.window_before` to `u_merger.table_tail` (S5, b4a77b8). F3's own repair: -0.157 ns, 9 endpoints, TNS -0.70 ns, worst from the merger's newest end into index group 3's slot search (S4, 644eb32). Before the post-route repair: -0.383 ns, 74 endpoints (S3). S1 (RTL c9639ee): -0.870 ns, 581 endpoints, merge loop worst. R7 (b5c0ece): -1.743 ns, 1,772 endpoints. At placement with ideal clocks: -0.054 ns, 1 endpoint (F3); the merge loop meets 12.0 ns by 1.067 ns (P12, f02a48c) | not started. S7 at 12.0 ns (`make eco-set`): -0.452 ns, TNS -38.45 ns, 259 endpoints, 1,944 instances on their worst paths against a budget of 1,906. S6: -0.606 ns, 314 endpoints, 2,277 instances. ECO round 1 on S6's database (E12): -0.606 to -0.277 ns on its estimate with 374 instances, route unfinished |
+| hold, every corner | 0.05 ns uncertainty | sign-off: +0.051 ns worst (ff), +0.135 ns at tt, +0.308 ns at ss, met in every mode and corner (S7). S6 +0.038 ns. S5: +0.021 ns at ff, +0.094 ns at tt, +0.287 ns at ss, met in every mode and corner (S5). S4 +0.023 ns. S3 +0.036 ns, S1 +0.032 ns; R7 -0.704 ns | not started |
+| core_clk skew | at most 0.50 ns at ss (plan) | clock check on F16's final database (d097061): passes in both modes at ss and ff, core_clk 0.469 ns at ss (4.198 to 4.667 ns), axi_clk 0.303 ns, ts_clk 0.211 ns; the check reads the flow's extraction, and sign-off's figure on the kit's extraction is 0.549 ns, over the plan's target (S7). F15 (54caaae): core_clk 0.451 ns, axi_clk 0.774 ns, fails. S5's: 0.614 ns at ss (4.047 to 4.661 ns), fails; sign-off's figure 0.615 ns. S4 0.586 ns, S3 0.697 ns, S1 0.713 ns, R7 1.65 ns. Trial R2 (three rounds of the repair's skew step): 0.461 ns on the step's parasitics, 0.581 ns after the fresh route | frozen with the base |
+| clock tree, sign-off | clock-pin slew 150 ps at tt, port registers within 0.5 ns | no pin over 150 ps, port registers within their window, 0.374 ns (S7). S6 the same. S5: 10 pins over 150 ps, worst 266.2 ps, all on one leaf net routed on met1 and met2; port registers within the window, 0.405 ns (S5). S4 10 pins, worst 288.9 ps; S1 31 pins; R7 135 pins | frozen with the base |
 | link rate, sustained | 1000 words per 1000 cycles | 1000 (sign-off bench `workload`, S5, RTL 665dc03) | same RTL |
 | fragment latency | at most 6 cycles | 5 (sign-off bench `latency`, S5) | same RTL |
 | request latency | at most 11 cycles | 11 (sign-off bench `latency`, S5) | same RTL |
@@ -43,28 +44,49 @@ database with only the changed nets routed again; F15 ran it to the end for the 
 | size | 74,000 cells (locked ceiling) | 72,194 cells in sign-off's count, 94,577 placed with the tree, buffers and taps, 54.9% utilization (S4); 72,202 in synthesis (F3, P12) | not started |
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (sign-off mutants check, S5) | same RTL |
 | line and branch coverage | 90% | 100% of lines, 99.4% of branches (S5) | same RTL |
-| routing | no overflow, no violation | DRC and LVS pass at sign-off (S6, S5, S4); the fix stage's local routes reached 0 violations, the slow session's in 9 iterations and 1,320 s (F15); the post-route repair's fresh route reached 0 violations after 22 iterations (F3); the route stage's detailed route reached 0 after 23 iterations in 68 minutes (F3). F2 without the west mouths' blockages: 985 violations after 16 iterations, ended unfinished. Layers: 67.4% of the wire on met1 and met2, 5.6% on met4 (S5) | not started |
-| antennas | no violation | 32 nets (S6, fix stage's diodes); 403 nets (S5); 385 (S4); 452 before the post-route repair (S3); S1 520, R7 540 | not started |
-| slew and capacitance | Liberty's and 0.75 ns | 226 pins over in slew at ss, 13 at tt, 5 at ff; 1 over capacitance, 34.9 fF (S6). S5: 221 pins over in slew at ss, 13 at tt, 5 at ff; 1 over capacitance, 34.9 fF on queue SRAM 0's dout1[5] (S5). S4 with scan_en held in the repair: 880, 96 and 46 (660 of those at ss on the scan-enable network) and 1 at 32.67 fF; S3 844 and none; S1 1,167 and 6 | not started |
-| static IR drop | 3% per rail, each SRAM at 3 mW | 0.51% (9.18 mV, S5). S4 0.51%, S1 0.58% | not started |
-| power on the workload | | 145.66 mW at tt (S6). 145.10 mW (S5). S4 145.11 mW, S1 156.55 mW | not started |
+| routing | no overflow, no violation | DRC and LVS pass at sign-off (S7, S6, S5, S4); the fix stage's local routes reached 0 violations, the slow session's in 10 iterations and 2,500 s (F16); the fix stage's local routes reached 0 violations, the slow session's in 9 iterations and 1,320 s (F15); the post-route repair's fresh route reached 0 violations after 22 iterations (F3); the route stage's detailed route reached 0 after 23 iterations in 68 minutes (F3). F2 without the west mouths' blockages: 985 violations after 16 iterations, ended unfinished. Layers: 67.4% of the wire on met1 and met2, 5.6% on met4 (S5) | not started |
+| antennas | no violation | 28 nets (S7); 32 nets (S6, fix stage's diodes); 403 nets (S5); 385 (S4); 452 before the post-route repair (S3); S1 520, R7 540 | not started |
+| slew and capacitance | Liberty's and 0.75 ns | 223 pins over in slew at ss, 13 at tt, 5 at ff; 1 over capacitance, 34.9 fF (S7). S6: 226 pins over in slew at ss, 13 at tt, 5 at ff; 1 over capacitance, 34.9 fF. S5: 221 pins over in slew at ss, 13 at tt, 5 at ff; 1 over capacitance, 34.9 fF on queue SRAM 0's dout1[5] (S5). S4 with scan_en held in the repair: 880, 96 and 46 (660 of those at ss on the scan-enable network) and 1 at 32.67 fF; S3 844 and none; S1 1,167 and 6 | not started |
+| static IR drop | 3% per rail, each SRAM at 3 mW | 0.51% (9.23 mV, S7). 0.51% (9.18 mV, S5). S4 0.51%, S1 0.58% | not started |
+| power on the workload | | 145.63 mW at tt (S7). 145.66 mW (S6). 145.10 mW (S5). S4 145.11 mW, S1 156.55 mW | not started |
 | change budget | at most 2% of instances | | not started (the check fails on its bad input, `make eco-budget-bad`) |
 
 ## Status
 
-Nothing is signed off, and release 1.0 has not been made. The base revision does not yet close
-at 12.5 ns. Its last sign-off (S6, commit 54caaae, on run F15: S5's database with the fix stage
-run to the end) ends SIGNOFF FAIL on one item, the pending row for clock-pin slew, under which
-nothing fails any more and which is removed since; with it gone the same figures read SIGNOFF
-OPEN. Setup misses by 0.106 ns on 7 endpoints (S5: 0.216 ns on 22), and antenna (32 nets, S5
-403), slew (226 pins at ss), capacitance (1 pin) and the record stay open, each listed in
-`signoff/pending` with its figure. Hold, clock-pin slew, port skew, DRC, LVS, routing, IR drop,
-power, equivalence, the benches, mutants and coverage pass. Of the project's own checks on
-F15's final database, the four-state check passes; the clock check fails on axi_clk (0.774 ns
-at ss; core_clk 0.451 ns passes, S5 0.614 ns); the scan-shift check failed once beside
-sign-off with an empty simulation log, cause not found, and passed when run again alone.
+Nothing is signed off, and release 1.0 has not been made. The base revision now meets timing
+at 12.5 ns at sign-off but does not yet pass it. Its last sign-off (S7, commit d097061, on run
+F16: S5's database with the fix stage on the kit's extraction) ends SIGNOFF FAIL on one item,
+the pending row for setup, under which nothing fails any more and which is removed since; with
+it gone the same figures read SIGNOFF OPEN. Setup is met (+0.048 ns at ss), and hold (+0.051 ns
+at ff), clock-pin slew, port skew (0.374 ns), DRC, LVS, routing, IR drop, power, equivalence,
+the benches, mutants and coverage pass. Antenna (28 nets), slew (223 pins at ss, 13 at tt, 5 at
+ff), capacitance (1 SRAM output pin) and the record stay open, each in `signoff/pending` with
+its figure. The project's own checks all pass on F16's final database: the clock check in both
+modes at ss and ff (core_clk 0.469 ns, axi_clk 0.303 ns at ss), scan shift (16 of 16 chains)
+and four-state. The clock check reads the flow's extraction; sign-off's skew figure on the
+kit's extraction is 0.549 ns, over the plan's 0.50 ns.
 
-Closed in the latest runs (F12 to F15, `runs/f12_f13_fix_stage.rst`):
+Closed in the latest runs (T16, F16 to F20, S7, `runs/f16_f18_fix_stage.rst`):
+
+- Setup at sign-off. The flow's extraction had read the routed block 0.106 to 0.143 ns more
+  kindly than sign-off; the kit's own extraction rules and via resistances read S5's and F15's
+  databases exactly as sign-off did (-0.216 ns on 22 endpoints, -0.106 ns on 7). The fix stage
+  repairs setup and reports on that extraction with a 0.25 ns margin (d097061): S7 +0.048 ns.
+- axi_clk's skew. The far sinks of the AXI slave's slow leaf join a nearby leaf of the same
+  clock after the last resizer command instead of a clkbuf_8 behind a 590 um wire: axi_clk
+  0.303 ns at ss on F16 against F15's 0.774 ns.
+- ECO routes no longer stop on guides: a repeater placed beside its net's stored guides gets a
+  bridge box to them (c99c3f9), after F17 and ECO run E12 stopped with DRT-0218 on ten nets.
+- A route session that the router crashes is retried up to the iteration before the crash
+  (2aee6ab), after F19 stopped with signal 11.
+
+In progress at the time of writing: F20 (2aee6ab, the net-by-net slew and capacitance repair of
+1473497, which took F19's estimate from 280 to 37 slew pins and from 2 to 0 capacitance pins
+with 102 resized drivers and 8 buffers, and the second diode round of eb36b7d, which has not
+run to the end in any run), and E12's route (ECO round 1 on S6's database). Their figures are in
+the record if they came in before this commit.
+
+Closed in the runs before (F12 to F15, `runs/f12_f13_fix_stage.rst`):
 
 - The fix stage runs to the end. Its local guides had given an unchanged pin outside its net's
   stored guides a box to the nearest covered pin, up to 625 x 466 um on met1 to met4, and the
@@ -181,16 +203,19 @@ Closed since R7:
   (19:25 to 19:54), beside F3's 8-thread run. Since then only the post-route repair stage
   (flow/repair.tcl) and the records changed, which CI does not run.
 
-Open (the items below were written on S5's figures; S6's are in the targets table, in the
-pending rows and in `runs/f12_f13_fix_stage.rst`):
+Open (the items below were written on S5's figures; S7's are in the targets table, in the
+pending rows and in `runs/f16_f18_fix_stage.rst`):
 
-- axi_clk's skew is 0.774 ns at ss on F15's final database (limit 0.50 ns): the fix stage's split
-  puts a clkbuf_8 ahead of 15 of the AXI slave leaf's registers and its skew step balances
-  core_clk only.
+- The project's clock check reads the flow's extraction (core_clk 0.469 ns on F16's final
+  database); on the kit's extraction, which sign-off uses, the same database reads 0.549 ns, over
+  the plan's 0.50 ns. The fix stage's skew step also works on the flow's extraction, since on the
+  kit's it made 326 delays and left 0.565 ns on its estimate (T16).
+- The slew repair: repair_design in the fix stage (FIX_SLEW_REPAIR=1) stalled the route (F18:
+  311 violations after 17 iterations); the net-by-net repair has not reached a sign-off.
 - No ECO round has run on S6's database, and none has been routed to the end: E11 (round 1 on
   S5's database, with the long local guides) stood at 95 violations after 32 iterations and was
   stopped.
-- Setup misses 12.5 ns by 0.216 ns on 22 endpoints at sign-off (S5), in the merge loop
+- (Closed in S7, +0.048 ns; kept for its history.) Setup missed 12.5 ns by 0.216 ns on 22 endpoints at sign-off (S5), in the merge loop
   (`u_ingress.window_before` to `u_merger.table_tail`); F3's own repair had left -0.157 ns on 9
   endpoints from the merger's newest end into index group 3's slot search (S4), and the same
   route before any repair -0.383 ns on 74 (S3). S1 (RTL c9639ee) -0.870 ns on 581 endpoints. At
