@@ -8,14 +8,18 @@ its supplies out as met5 straps. Two revisions share the same pins, macros, powe
 roots: the base revision at 12.5 ns and the next stepping at 12.0 ns, which is to be reached by
 timing ECO on the routed database.
 
-Neither revision is signed off, and the ECO revision has not been run. The last sign-off of the
-base revision is S5. It read run F3's routed database (RTL 665dc03) after the post-route repair
-and the finish of commit b4a77b8, and it ended in SIGNOFF OPEN, which is not a sign-off. Setup
-misses 12.5 ns at ss by 0.216 ns on 22 endpoints, 403 nets break an antenna rule, 221 pins are
-over the slew limit at ss, one SRAM output is over its capacitance limit and 10 register clock
-pins are over 150 ps at tt. Hold, the port registers' window, DRC, LVS, IR drop and power pass.
-The project's clock check fails on S5's final database with 0.614 ns of core_clk skew at ss
-against the plan's 0.50 ns. The Status section of the README lists these open items.
+Neither revision is signed off, and no ECO round has been routed to the end. The last sign-off
+of the base revision is S7. It read run F16's routed database (RTL 665dc03): F3's route, the
+post-route repair of commit b4a77b8 and the fix stage of commit d097061. It ended in SIGNOFF
+FAIL only on a pending row with nothing left under it, removed since, so the same figures read
+SIGNOFF OPEN, which is not a sign-off. Setup at 12.5 ns is met at ss (+0.048 ns) and hold at ff
+(+0.051 ns); 28 nets break an antenna rule, 223 pins are over the slew limit at ss, and one SRAM
+output is over its capacitance limit. The port registers' window (0.374 ns), clock-pin slew,
+DRC, LVS, IR drop and power pass. The project's clock check passes on F16's final database
+(core_clk 0.469 ns, axi_clk 0.303 ns of skew at ss on the flow's extraction); sign-off's own
+skew figure, on the kit's extraction, is 0.549 ns. The Status section of the README lists the
+open items. Most figures below are still S5's (commit b4a77b8), the sign-off of the same route
+before the fix stage, and each says so.
 
 Every figure below names the run and commit that made it. Where S5 has no figure, the figure of
 an older run stands and says so: R7 (RTL b5c0ece) and S1 (RTL c9639ee) are sign-off runs on
@@ -532,10 +536,9 @@ Note the following before using the views:
   with set_driving_cell left out. On run R7's database at ff that made core_clk's clock-tree
   arcs 22 ps shorter (0.946 ns for 0.968 ns, maximum rise), and no later run has measured it.
   The SDC views keep the driver.
-- No routed database has passed sign-off, so no view set is a release. S5 ran the finish but not
-  ``make views``, and no recorded run has written views from a database of RTL 665dc03. The
-  last set in the run records was written from S1's database (RTL c9639ee), so it does not
-  describe the current block.
+- No routed database has passed sign-off, so no view set is a release. Run V1 wrote every view
+  from S5's final database (``make views``, commit 7206c52); no view set has been written from
+  F16's (S7) and none has been read into a chip-level flow.
 - No check compares the Liberty views with the layout's own timing, and the views have not been
   read into a chip-level flow.
 
