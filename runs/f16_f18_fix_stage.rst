@@ -221,3 +221,33 @@ under ``FlexDRWorker::routeNet``); route_local.sh ended the make (status 139). N
 was found for it. Since 2aee6ab a crashed session is followed by one from the same input whose
 router stops one iteration before the crash, and the session after it keeps every wire (tried
 on a stand-in router that crashes once). F20 is F19's commit plus that change.
+
+F20: the fix stage of 2aee6ab, stopped unwritten
+------------------------------------------------
+
+F20 repeated F19's edits exactly (same counts) and its slow session's second route session
+crashed again with signal 11 in its 10th iteration, after the same counts
+(12152 ... 119 94), so the crash repeats at a fixed thread count. route_local.sh then ran::
+
+    route_local: attempt 2 crashed (139) in iteration 10; the next attempt stops after 9
+
+The third session stopped after 9 iterations at 94 markers on 27 nets and wrote its database;
+the fourth, from that database with every wire kept, stood at 94 after each of its first three
+iterations (about 20 minutes). In F16 the 10th iteration of the same kind of session took 77
+violations to 0; a session started from a written database begins again at the router's first
+iteration settings, and here it did not clear them. F20 was stopped at that point, so the
+net-by-net slew repair and the second diode round have no routed result and no sign-off. The
+slow session's estimate after its edits (kit's extraction, before routing): 37 slew pins at ss
+and no capacitance pin, against 280 and 2 before.
+
+E12, stopped
+------------
+
+E12's first route session on c99c3f9 went::
+
+    12606 3555 3120 1552 1091 827 773 716 670 596 525 451 370 345 334 330 319 690 379 340 310 271
+    263 249 229 564 317 245 207 195 144 130 130 181 126 107 96 52
+
+Its 38th iteration ran for about 40 minutes, mostly on one worker. It was stopped in its 39th
+iteration; the round has no routed database, no timing after routing and no budget count.
+Its edits (374 instances) are within the budget of 1,906.

@@ -1037,7 +1037,29 @@ not reach that figure.
      - ``f16_f18_fix_stage.rst``
    * - E12
      - F15's final database at 12.0 ns, clean clone of 137d22e, then of c99c3f9, 4 threads
-     - ECO round 1 on S6's database: estimate -0.606 to -0.277 ns with 374 instances; first attempt stopped with DRT-0218 on ten nets; with the guide bridges of c99c3f9 its route went from 12,606 to 263 violations in 23 iterations (still running at this record)
+     - ECO round 1 on S6's database: estimate -0.606 to -0.277 ns with 374 instances; first attempt stopped with DRT-0218 on ten nets; with the guide bridges of c99c3f9 its route went from 12,606 to 52 violations in 38 iterations, the 38th about 40 minutes long; stopped unwritten
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``f16_f18_fix_stage.rst``
+   * - F19
+     - 665dc03, clean clone of 1473497 with S5's build folder, 8 threads
+     - fix stage with the net-by-net slew repair: estimate 280 to 37 slew pins, 2 to 0 capacitance pins (102 resized, 8 buffers); slow route session 12,152 to 94 violations in 9 iterations, then the router crashed (signal 11, FlexGridGraph::search) in the 10th
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``f16_f18_fix_stage.rst``
+   * - F20
+     - 665dc03, clean clone of 2aee6ab with S5's build folder, 8 threads
+     - as F19; the crash repeated in the 10th iteration; the retry stopped after 9 at 94 markers, and the session from its result stood at 94 for three iterations; stopped unwritten
      - 
      - 
      - 

@@ -80,11 +80,13 @@ Closed in the latest runs (T16, F16 to F20, S7, `runs/f16_f18_fix_stage.rst`):
 - A route session that the router crashes is retried up to the iteration before the crash
   (2aee6ab), after F19 stopped with signal 11.
 
-In progress at the time of writing: F20 (2aee6ab, the net-by-net slew and capacitance repair of
-1473497, which took F19's estimate from 280 to 37 slew pins and from 2 to 0 capacitance pins
-with 102 resized drivers and 8 buffers, and the second diode round of eb36b7d, which has not
-run to the end in any run), and E12's route (ECO round 1 on S6's database). Their figures are in
-the record if they came in before this commit.
+Stopped unfinished: F19 and F20, with the net-by-net slew and capacitance repair of 1473497
+(on the kit's estimate 280 slew pins to 37 and 2 capacitance pins to 0, with 102 resized drivers
+and 8 buffers) and the second diode round of eb36b7d. The router crashed in both at the same
+iteration (signal 11); with the retry of 2aee6ab F20's route stood at 94 markers and did not
+clear them, so neither change has a routed result or a sign-off. ECO run E12 (round 1 on S6's
+database) stood at 52 violations after 38 route iterations and was stopped. No ECO round has
+been routed to the end.
 
 Closed in the runs before (F12 to F15, `runs/f12_f13_fix_stage.rst`):
 
