@@ -43,12 +43,12 @@ module drr_async_fifo #(
   // RESETS
   // The pointers and their synchronizers are cleared only while both sides are in reset, so
   // that no pointer jumps while the other side samples it. Either release is harmless, because
-  // both pointers hold at zero until the later side leaves reset.
+  // both pointers hold at zero until the later side leaves reset. Every write-side register
+  // that the read side's reset reaches is cleared at a write_clk edge, through the flush's
+  // synchronizer, so write_ready changes only just after write_clk edges.
   logic pointer_clear_n;
-  logic write_hold_n;
 
   assign pointer_clear_n = write_rst_n || read_rst_n;
-  assign write_hold_n = write_rst_n && read_rst_n;
 
   // WRITE SIDE
   logic [POINTER_BITS-1:0] write_pointer_gray;
@@ -74,13 +74,15 @@ module drr_async_fifo #(
     end
   end
 
-  // After a reset of either side, writes resume only when the read side has finished its flush
-  // and its emptied pointer has come back.
-  always_ff @(posedge write_clk or negedge write_hold_n) begin
-    if (!write_hold_n) begin
+  // Writes stop at the write_clk edge after the read side's flush has crossed (read_busy), so
+  // a read-side reset closes the write side at the third or fourth write_clk edge after it is
+  // asserted, and the flush discards what was written before. After a reset of either side, writes
+  // resume only when the read side has finished its flush and its emptied pointer has come back.
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
       write_open <= 1'b0;
-    end else if (!read_busy && write_empty) begin
-      write_open <= 1'b1;
+    end else begin
+      write_open <= !read_busy && (write_open || write_empty);
     end
   end
 
@@ -188,7 +190,7 @@ module drr_async_fifo #(
     .RESET_VALUE(1'b1)
   ) u_read_flush_sync (
     .clk  (write_clk),
-    .rst_n(write_hold_n),
+    .rst_n(write_rst_n),
     .d    (read_flush),
     .q    (read_busy)
   );

@@ -101,9 +101,12 @@ module drr_lane_select #(
     end
   end
 
-  // A winner that another lane has just taken (after a link map change) waits a cycle.
+  // A winner that another lane has just taken (after a link map change) waits a cycle. The
+  // held winner was registered under the map of two cycles before, so it is masked with the
+  // current map like the repeat path: every grant path of every lane follows one map, and no
+  // two lanes grant one buffer in one cycle.
   assign repeat_request = select & buf_frag_valid & member & ~busy;
-  assign grant = waiting ? (winner_held & ~busy) : repeat_request;
+  assign grant = waiting ? (winner_held & member & ~busy) : repeat_request;
 
   // SCHEDULE
   // Ready drops for one cycle after the echo word and after the last payload word, so the
@@ -185,12 +188,15 @@ module drr_lane_select #(
 
   // LANE REGISTER AND SKID
   // The port ready is two registers away from this stage (ready, west port register), so
-  // the skid holds two words beside the lane register. Ready is granted only while the
-  // second skid entry is free, which bounds the stage at three words.
+  // the skid holds two words beside the lane register. A ready granted in a cycle brings its
+  // word two edges later, and a word transferred at the port in that cycle one edge later, so
+  // ready is cut only when those words could overfill the three: when the second skid entry
+  // fills at the next edge, or the first fills while a word is transferred at the port.
   logic        pop;
   logic        hold_a_valid;
   logic        hold_b_valid;
   logic        hold_a_valid_next;
+  logic        hold_b_valid_next;
   logic [32:0] hold_a_word;
   logic [32:0] hold_b_word;
   logic [32:0] port_entry;
@@ -198,6 +204,7 @@ module drr_lane_select #(
   assign pop = lane_valid && lane_ready;
   assign port_entry = {port_last, port_selected};
   assign hold_a_valid_next = pop ? (hold_b_valid || (hold_a_valid && port_valid)) : (hold_a_valid || (lane_valid && port_valid));
+  assign hold_b_valid_next = pop ? (hold_b_valid && port_valid) : (hold_b_valid || (hold_a_valid && port_valid));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -207,7 +214,7 @@ module drr_lane_select #(
     end else begin
       lane_valid <= pop ? (hold_a_valid || port_valid) : (lane_valid || port_valid);
       hold_a_valid <= hold_a_valid_next;
-      hold_b_valid <= pop ? (hold_b_valid && port_valid) : (hold_b_valid || (hold_a_valid && port_valid));
+      hold_b_valid <= hold_b_valid_next;
     end
   end
 
@@ -229,7 +236,9 @@ module drr_lane_select #(
 
   // PORT READY
   // Written per buffer from its own valid, which keeps the port inputs a few gates from the
-  // ready registers. It equals the schedule above because select is one-hot.
+  // ready registers. It equals the schedule above because select is one-hot, and sent[b] with
+  // select[b] is the port transfer of the skid rule above: a ready is high only for the
+  // selected buffer, or in PICK, where no word is transferred.
   logic [15:0] sent;
 
   assign sent = buf_frag_valid & buf_frag_ready;
@@ -242,8 +251,11 @@ module drr_lane_select #(
         GAP:     ready_next[b] = select[b];
         PAYLOAD: ready_next[b] = select[b] && !(sent[b] && final_word);
       endcase
-      ready_next[b] = ready_next[b] && !hold_a_valid_next;
+      ready_next[b] = ready_next[b] && !hold_b_valid_next && !(hold_a_valid_next && sent[b] && select[b]);
     end
   end
+
+  // ASSERTIONS
+  lane_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(hold_b_valid && port_valid && !pop));
 
 endmodule

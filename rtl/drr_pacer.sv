@@ -172,7 +172,9 @@ module drr_pacer
     assign link_need = {1'b0, head_count[b]} + 13'd3;
     assign buffer_ok = level >= {4'b0000, head_count[b]};
     assign link_ok = link_level[link] >= {3'b000, link_need};
-    assign output_free = !buf_req_valid[b];
+    // A buffer whose grant is in flight (granted, output not yet loaded) is not eligible, so a
+    // link that LINK_MAP has just given it to cannot pick it a second time.
+    assign output_free = !buf_req_valid[b] && !grant[b];
     assign eligible[b] = head_valid[b] && output_free && buffer_ok && link_ok && !link_blocked[link];
 
     // Request output

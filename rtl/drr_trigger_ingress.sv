@@ -67,28 +67,29 @@ module drr_trigger_ingress
 
   // PAGE SHIFT TERMS
   // The shift and its masks are decoded into registers, so the decode and the fanout of
-  // cfg_page_shift stay out of this cycle. They follow a change one edge late, and no
-  // command is decoded in that cycle.
-  logic [3:0]           page_shift;
+  // cfg_page_shift stay out of this cycle. The terms load the PAGE_SHIFT of the cycle that
+  // ends at each edge, and hold while a command waits in decode, so each command is decoded
+  // with the PAGE_SHIFT in force when it left the FIFO, even when an AXI reset or a write
+  // changes the core copy at that edge or later.
+  logic                 terms_hold;
   logic [2:0]           slot_shift;
   logic [13:0]          history_ticks;  // 127 slots
   logic [14:0]          clamp_ticks;    // 128 slots
   logic [7:0]           slot_ticks;     // one slot
   logic [SLOT_BITS-1:0] page_ticks;     // ticks below a slot boundary
   logic [SLOT_BITS-1:0] long_ticks;     // ticks of 128 slots and more
-  logic                 shift_current;
+
+  assign terms_hold = command_valid && !window_free;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      page_shift <= 4'd4;
       slot_shift <= '0;
       history_ticks <= 14'(HISTORY - 1);
       clamp_ticks <= 15'(HISTORY);
       slot_ticks <= 8'd1;
       page_ticks <= '0;
       long_ticks <= {SLOT_BITS{1'b1}} << 7;
-    end else begin
-      page_shift <= cfg_page_shift;
+    end else if (!terms_hold) begin
       slot_shift <= 3'(cfg_page_shift - 4'd4);
       history_ticks <= 14'(HISTORY - 1) << 3'(cfg_page_shift - 4'd4);
       clamp_ticks <= 15'(HISTORY) << 3'(cfg_page_shift - 4'd4);
@@ -97,8 +98,6 @@ module drr_trigger_ingress
       long_ticks <= {SLOT_BITS{1'b1}} << (3'(cfg_page_shift - 4'd4) + 4'd7);
     end
   end
-
-  assign shift_current = page_shift == cfg_page_shift;
 
   // SLOTS
   logic [SLOT_BITS-1:0] start_slot;
@@ -138,7 +137,7 @@ module drr_trigger_ingress
   logic                 window_clk;
 
   assign window_free = !window_valid || window_ready;
-  assign decode_ready = window_free && shift_current;
+  assign decode_ready = window_free;
   assign command_done = command_valid && decode_ready;
   assign command_taken = command_done && !command_bad;
 

@@ -98,5 +98,5 @@ reason = "the FIFO pointers and their synchronizers are cleared only while both 
 [[crossing]]
 scheme = "other"
 from = ["u_core_reset.second_stage"]
-to = ["u_ingress.u_fifo.g_pointer_sync[*].u_read_pointer_sync.first_stage", "u_ingress.u_fifo.g_pointer_sync[*].u_read_pointer_sync.q", "u_ingress.u_fifo.u_read_flush_sync.first_stage", "u_ingress.u_fifo.u_read_flush_sync.q", "u_ingress.u_fifo.write_open", "u_ingress.u_fifo.write_pointer_gray"]
-reason = "the write-side pointers, synchronizers and open flag are cleared only while both FIFO resets are asserted; the clear is released by whichever reset is released first, when every such flop already holds its reset value and its data input holds that value too"
+to = ["u_ingress.u_fifo.g_pointer_sync[*].u_read_pointer_sync.first_stage", "u_ingress.u_fifo.g_pointer_sync[*].u_read_pointer_sync.q", "u_ingress.u_fifo.write_pointer_gray"]
+reason = "the write pointer and the read-pointer synchronizers are cleared only while both FIFO resets are asserted; the clear is released by whichever reset is released first, when every such flop already holds its reset value and its data input holds that value too. The core reset clears no other ts_clk flop: the write side's open flag closes at a ts_clk edge from the flush's synchronizer"
