@@ -136,7 +136,7 @@ Index descriptor (one 32-bit word per buffer and history slot):
    * - 31
      - valid
    * - 30:20
-     - ignored
+     - ignored by the router, read back as written
    * - 19:8
      - word count, 1 to 4095
    * - 7:0
@@ -212,7 +212,8 @@ arrival order. Each new window (s, e, m) is compared in one cycle with every sto
 windows can be taken back to back until the table is full. An entry is hit when its mask
 equals m, start <= s <= end + 1, and its closed flag is clear. The oldest hit entry takes
 end = max(end, e) and the window is absorbed. With no hit, the window is appended. With a full
-table the merger stalls the FIFO until an entry retires, even for a window that would merge. A
+table the merger stalls the FIFO until an entry retires, even for a window that would merge.
+Decode goes on meanwhile. It drops and counts rejected commands and holds the next window. A
 window that advances E clears the fetched marks of the slots that enter the history, for every
 buffer.
 
@@ -239,9 +240,12 @@ or not its descriptor turns out to be valid.
 - An entry retires from the head of the table when every buffer of its mask has left it.
 - A slot that has left the history before its descriptor is checked is not requested. DROP_COUNT
   counts one for each buffer and entry in which a picked slot left the history before it was
-  queued, or in which the buffer's next slot had left the history while slots up to the entry's
-  end remained. A window that is wholly older than the history counts one for each buffer of its
-  mask, and so does a window that leaves the history whole before its buffer first looks at it.
+  queued, or in which the buffer's next slot had left the history while unissued slots up to the
+  entry's end remained, in the history or not. A window that is wholly older than the history
+  counts one for each buffer of its mask and entry, so wholly older windows merged into one entry
+  count once. So does a window that leaves the history whole before its buffer first looks at it.
+  Setting ENABLE from 0 may or may not count the entries that it clears, and a slot picked in the
+  cycles before may still be requested.
 - A descriptor whose valid bit is clear or whose word count is zero gives no request and is
   counted in INVALID_COUNT.
 - When an ageing clear and a pick mark the same bit in one cycle, the clear wins and the
@@ -315,7 +319,8 @@ A buffer answers each request with one fragment: the echo word, then the word co
 words. It answers in request order. Each buffer goes to the link that LINK_MAP gives. Each link
 selects one buffer at a time, at fragment boundaries, in round-robin order among its buffers
 that present an echo word. The order of two fragments that are ready for one link at the same
-boundary is free, and each leaves whole.
+boundary is free, and each leaves whole. After a LINK_MAP change a buffer's fragments keep request
+order on each link, and a later one may leave its new link before an earlier one leaves the old.
 
 The router holds the selected buffer's ``buf_frag_ready`` low for one cycle after the echo word
 and for one cycle after the last payload word, and low for every buffer that is not selected.
@@ -432,19 +437,21 @@ Counters are 32 bits, wrap, and are cleared by the core reset. Address bits 1:0 
 write and a read presented in the same cycle are served write first. A response is OKAY unless:
 
 - the address is not in the map: DECERR, and nothing changes;
-- a write to PAGE_SHIFT or LINK_MAP while ENABLE is set, or a write of a PAGE_SHIFT outside 4 to
-  11 with byte lane 0 strobed: SLVERR, and nothing changes;
+- a write to PAGE_SHIFT or LINK_MAP while ENABLE is set, or a write to PAGE_SHIFT whose bits 3:0
+  lie outside 4 to 11, with byte lane 0 strobed: SLVERR, and nothing changes;
 - a core register (RO, core or RW, core) is accessed while the core is in reset, or the core
   reset is asserted during the access (after the edge that transfers the request and before
   BVALID or RVALID is asserted): SLVERR, a write may or may not have taken effect, and a read
   returns 0. The core leaves reset at the second core edge after ``core_rst_n`` rises, so an
   access that starts before then may still end with SLVERR.
 
-Setting ENABLE from 0 clears the table, every issue position, the fetched marks and E. While
+Setting ENABLE from 0 clears the table, every issue position, the fetched marks and E, and keeps
+the request queues. While
 ENABLE is clear the router takes no command, so the FIFO fills and ``trig_ready`` falls.
 Windows already in the table still issue, and queued requests are still granted. A command that
 had already left the FIFO when ENABLE fell still enters the table, after the clear if ENABLE is
-set again first, with the slot numbers of the PAGE_SHIFT at its decode.
+set again first, with the slot numbers of the PAGE_SHIFT in force when it left the FIFO, an AXI
+reset included.
 
 Where requests meet
 -------------------
@@ -487,7 +494,7 @@ asserted together.
      - what the ports show
    * - ``core_rst_n``
      - every core_clk register (table, positions, marks, queues, buckets, crossbar, counters) and the FIFO read side, which discards the FIFO's contents; the configuration is kept
-     - ``buf_req_valid``, ``buf_frag_ready`` and ``link_valid`` low; ``trig_ready`` low until the flush has crossed back; index and counter accesses give SLVERR; other registers answer
+     - ``buf_req_valid``, ``buf_frag_ready`` and ``link_valid`` low; ``trig_ready`` low from the third or fourth ts_clk edge after ``core_rst_n`` falls until the flush has crossed back, and commands taken before then are discarded with the rest of the FIFO; index and counter accesses give SLVERR; other registers answer
    * - ``axi_rst_n``
      - the AXI4-Lite slave and every configuration register, which return to their reset values; the core then takes no command and grants nothing, and fragments that have started finish on their link
      - AXI ready outputs low and ``axi_phase`` low; ``trig_ready`` falls once the FIFO is full
@@ -497,8 +504,8 @@ asserted together.
 
 No port accepts a transfer while the logic behind it is in reset. A domain leaves reset at the
 second edge of its own clock after the pin rises. ``axi_clk`` restarts when the core-clock copy
-of ``axi_rst_n`` is released, and the AXI4-Lite slave takes its first access two axi_clk edges
-later. A transfer offered in the first cycle after a release is held until it is taken.
+of ``axi_rst_n`` is released, and the AXI4-Lite slave leaves reset at the second axi_clk edge
+after that. An access offered from the first edge is transferred at the fourth. A transfer offered in the first cycle after a release is held until it is taken.
 
 Integration rules
 -----------------

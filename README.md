@@ -318,8 +318,6 @@ pending rows and in `runs/f16_f18_fix_stage.rst`):
   table and the history. Details below.
 - The specification accepts that an oversubscribed link can starve a large head request; the
   wait is bounded only under the bucket conditions that the interface note gives.
-- The issue groups can count a dropped window once too few when a pick falls just before an
-  enable that follows `cfg_clear`; the RTL is unchanged.
 
 ### Surviving mutants
 
