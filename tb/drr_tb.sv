@@ -21,10 +21,12 @@ module drr_tb;
   end
 
   // The 3.1 ns offset keeps ts_clk edges away from core_clk edges at both core periods.
+  bit ts_clk_stopped = 0;   // held low, keeping its phase
+
   initial begin
     #3.1;
     forever begin
-      ts_clk = 1'b1;
+      ts_clk = !ts_clk_stopped;
       #8.0;
       ts_clk = 1'b0;
       #8.0;
@@ -64,7 +66,7 @@ module drr_tb;
   logic [15:0]   buf_frag_ready;
   logic [127:0]  link_data;
   logic [3:0]    link_valid;
-  logic [3:0]    link_ready = 4'd0;
+  logic [3:0]    link_ready;
   logic [15:0]   scan_out;
 
   drr_top dut (
@@ -169,15 +171,19 @@ module drr_tb;
   end
 
   // LINK RECEIVERS
-  int link_ready_permille [LINKS] = '{default: 0};
-  bit link_hold [LINKS] = '{default: 0};
+  int         link_ready_permille [LINKS] = '{default: 0};
+  bit         link_hold [LINKS] = '{default: 0};
+  logic [3:0] link_ready_drawn = 4'd0;
+  logic [3:0] link_ready_cut = 4'd0;    // forced low from within a cycle
 
   always @(posedge core_clk) begin
     logic [3:0] ready;
     for (int l = 0; l < LINKS; l++)
       ready[l] = !link_hold[l] && int'($urandom_range(999)) < link_ready_permille[l];
-    link_ready <= #1 ready;
+    link_ready_drawn <= #1 ready;
   end
+
+  assign link_ready = link_ready_drawn & ~link_ready_cut;
 
   // BENCH STATE
   drr_model    model;
@@ -424,7 +430,16 @@ module drr_tb;
   endfunction
 
   // TRIGGER PORT MONITOR
+  // With trig_ready_on_edges set, trig_ready may change only at a rising edge of ts_clk.
+  realtime ts_rise_time = 0.0;
+  bit      trig_ready_on_edges = 0;
+
+  always @(trig_ready)
+    if (trig_ready_on_edges && $realtime != ts_rise_time)
+      fail($sformatf("trig_ready changed to %b %.3f ns after a ts_clk edge", trig_ready, $realtime - ts_rise_time));
+
   always @(posedge ts_clk) begin
+    ts_rise_time = $realtime;
     if (!core_rst_n)
       core_reset_ts_edges++;
     else
@@ -1623,7 +1638,65 @@ module drr_tb;
       @(posedge core_clk);
     link_hold[1] = 1'b0;
     drain("link stall");
+    link_drop_sweep();
     check_counters();
+  endtask
+
+  // ONE-CYCLE LINK DROP
+  // Buffer 0 alone on link 0 sends frames of 40 payload words back to back. In frame p the link
+  // is not ready for exactly one cycle, while word p of the frame waits, and the last frame has
+  // no drop. Every other cycle from the first header to the last CRC must carry a word.
+  localparam int DROP_PAYLOAD = 40;
+  localparam int DROP_FRAME = DROP_PAYLOAD + 3;
+
+  task automatic link_drop_sweep();
+    logic [63:0] base;
+    int frame;
+    int place;
+    int waited;
+    int drop_cycle;
+    bit dropped;
+    for (int i = 0; i <= DROP_FRAME; i++)
+      program_descriptor(0, 16 + i, descriptor_word(0, 16 + i, DROP_PAYLOAD));
+    base = 64'd1040;
+    send(base, base + 64'(DROP_FRAME), 16'h0001);
+
+    // The link port is read 2 ns after each edge, where it holds what the next edge takes.
+    frame = 0;
+    place = 0;
+    dropped = 1'b0;
+    drop_cycle = 0;
+    waited = 0;
+    while (frame <= DROP_FRAME && waited < 5000) begin
+      @(posedge core_clk);
+      #2;
+      waited++;
+      link_ready_cut[0] = 1'b0;
+      if (!link_valid[0]) begin
+        if (link_ready[0] && place > 0)
+          fail($sformatf("link drop: link 0 ready and idle at word %0d of frame %0d, %0d cycles after the last drop",
+                         place, frame, waited - drop_cycle));
+        else if (link_ready[0] && frame > 0)
+          fail($sformatf("link drop: link 0 ready and idle between frames %0d and %0d, %0d cycles after the last drop",
+                         frame - 1, frame, waited - drop_cycle));
+        continue;
+      end
+      if (frame < DROP_FRAME && place == frame && !dropped) begin
+        link_ready_cut[0] = 1'b1;
+        dropped = 1'b1;
+        drop_cycle = waited;
+        continue;
+      end
+      place++;
+      if (place == DROP_FRAME) begin
+        place = 0;
+        frame++;
+        dropped = 1'b0;
+      end
+    end
+    if (frame <= DROP_FRAME)
+      fail($sformatf("link drop: %0d of %0d frames left link 0", frame, DROP_FRAME + 1));
+    drain("one-cycle link drops");
   endtask
 
   // RESETS
@@ -1803,6 +1876,131 @@ module drr_tb;
     end
     check_counters();
     reset_cases();
+    core_reset_trig_ready();
+    axi_reset_at_decode();
+  endtask
+
+  // TRIG_READY AT A CORE RESET
+  // The core reset alone falls at points spread over the ts_clk period while commands are
+  // offered back to back, and once while ts_clk is stopped. trig_ready may change only at rising
+  // edges of ts_clk, must be low from the fourth edge after the fall, and the commands taken
+  // before then are discarded with the rest of the FIFO.
+  localparam int TRIG_READY_EDGES = 4;
+
+  task automatic core_reset_trig_ready();
+    for (int k = 0; k < 8; k++)
+      core_reset_on_ts(0.5 + 2.0 * k, 0.0);
+    core_reset_on_ts(30.0, 100.0);
+    check_counters();
+  endtask
+
+  // The reset falls at phase after the ts_clk edge that takes the second command. With stopped
+  // above 0, ts_clk is held low from just after that edge until stopped after the fall, and the
+  // reset is that much longer, so that it still spans the minimum length of running ts_clk.
+  task automatic core_reset_on_ts(input realtime phase, input realtime stopped);
+    int taken;
+    int edges;
+    int low_edge;
+    int taken_in_reset;
+    for (int k = 0; k < 8; k++)
+      send(reset_base + 64'(k), reset_base + 64'(k), 16'h0020);
+    taken = commands;
+    wait (commands >= taken + 2);
+    trig_ready_on_edges = 1'b1;
+    if (stopped > 0.0) begin
+      #1;
+      ts_clk_stopped = 1'b1;
+      #(phase - 1.0);
+    end else begin
+      #(phase);
+    end
+    if (!trig_ready || !trig_valid)
+      fail("bench: no command offered to an open FIFO as the core reset falls");
+    fork
+      pulse_resets(1'b1, 1'b0, 1'b0, RESET_LENGTH + stopped);
+      begin
+        #(stopped);
+        ts_clk_stopped = 1'b0;
+      end
+      begin
+        taken = commands;
+        edges = 0;
+        low_edge = 0;
+        while (low_edge == 0 && edges < 16) begin
+          @(posedge ts_clk);
+          edges++;
+          #1;
+          if (!trig_ready)
+            low_edge = edges;
+        end
+        taken_in_reset = commands - taken;
+      end
+    join
+    $display("core reset %.1f ns after a ts_clk edge, ts_clk stopped %.1f ns: trig_ready low from edge %0d, %0d taken",
+             phase, stopped, low_edge, taken_in_reset);
+    if (low_edge == 0 || low_edge > TRIG_READY_EDGES)
+      fail($sformatf("trig_ready still high %0d ts_clk edges after a core reset", TRIG_READY_EDGES));
+    wait_sent();
+    drain("trig_ready at a core reset");
+    trig_ready_on_edges = 1'b0;
+    next_region();
+  endtask
+
+  // AXI RESET AT DECODE
+  // At PAGE_SHIFT 5 a command for buffer 13 covers three slots, and at the reset value of 4 it
+  // would cover five slots, whose index entries are valid too. The AXI reset falls at 30 points
+  // over the command's crossing. The command either leaves the FIFO before ENABLE falls, or waits
+  // there until ENABLE is set again, and is decoded at PAGE_SHIFT 5 both ways, so the buffer
+  // must get exactly the three requests of PAGE_SHIFT 5.
+  task automatic axi_reset_at_decode();
+    logic [63:0] slot;
+    logic [47:0] start_time;
+    int taken;
+    int requests;
+    int wrong;
+    wrong = 0;
+    for (int i = 64; i < 69; i++)
+      program_descriptor(13, i, descriptor_word(13, i, 2));
+    for (int i = 96; i < 99; i++)
+      program_descriptor(13, i, descriptor_word(13, i, 2));
+    disable_router();
+    set_page_shift(5);
+    configure_decode_case();
+
+    for (int edge_number = 1; edge_number <= 6; edge_number++) begin
+      for (int step = 0; step < 5; step++) begin
+        slot = 64'(128 * (8 * edge_number + step) + 96);
+        start_time = 48'(slot << 5);
+        requests = granted[13];
+        taken = commands;
+        trigger_number++;
+        source.push(command_word(start_time, start_time + 48'd64, 16'h2000, TYPE_TRIGGER, trigger_number));
+        wait (commands > taken);
+        repeat (edge_number) @(posedge core_clk);
+        #(period_ns * (0.05 + 0.2 * step));
+        pulse_resets(1'b0, 1'b1, 1'b0);
+        set_page_shift(5);
+        configure_decode_case();
+        drain("AXI reset at decode");
+        if (granted[13] - requests != 3) begin
+          wrong++;
+          fail($sformatf("AXI reset %0d core edges and %.2f ns after the command was taken: %0d requests, expected 3",
+                         edge_number, period_ns * (0.05 + 0.2 * step), granted[13] - requests));
+        end
+      end
+    end
+    $display("AXI reset at decode: %0d of 30 reset times gave other requests than the three of PAGE_SHIFT 5", wrong);
+    disable_router();
+    set_page_shift(4);
+    restore_configuration();
+    check_counters();
+  endtask
+
+  task automatic configure_decode_case();
+    set_link_map(32'd0);
+    set_buffer_bucket(13, 16, 64);
+    set_link_bucket(0, 16, 4096);
+    enable_router();
   endtask
 
   // AXI
