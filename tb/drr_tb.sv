@@ -203,11 +203,57 @@ module drr_tb;
   // CONFIGURATION COPY
   bit          enabled = 0;
   logic [31:0] link_map = 0;
-  bit          grants_forbidden = 0;  // buckets at their reset value
+  logic [31:0] link_map_before = 0;     // map before the latest move
+  int          link_moved_edge = -1000;  // edge that moved it, a LINK_MAP write or an AXI reset
+  bit          grants_forbidden = 0;    // buckets at their reset value
 
   function automatic int link_of(int buffer);
     return int'(link_map[2*buffer +: 2]);
   endfunction
+
+  function automatic void move_links(logic [31:0] map);
+    link_map_before = link_map;
+    link_map = map;
+    link_moved_edge = int'(cycle);
+  endfunction
+
+  // LINK_MAP WRITES
+  // The bench's map follows a write from the axi_clk edge at which its address and data have
+  // both been transferred. A write while ENABLE is set is refused.
+  logic [15:0] written_address = 0;
+  logic [31:0] written_data = 0;
+  logic [3:0]  written_strobe = 0;
+  bit          address_written = 0;
+  bit          data_written = 0;
+
+  always @(posedge core_clk) begin
+    logic [31:0] map;
+    if (!axi_rst_n) begin
+      address_written = 1'b0;
+      data_written = 1'b0;
+    end else if (axi_phase) begin
+      if (axi_awvalid && axi_awready) begin
+        written_address = axi_awaddr;
+        address_written = 1'b1;
+      end
+      if (axi_wvalid && axi_wready) begin
+        written_data = axi_wdata;
+        written_strobe = axi_wstrb;
+        data_written = 1'b1;
+      end
+      if (address_written && data_written) begin
+        address_written = 1'b0;
+        data_written = 1'b0;
+        if (written_address[15:2] == ADDR_LINK_MAP[15:2] && !enabled) begin
+          map = link_map;
+          for (int lane = 0; lane < 4; lane++)
+            if (written_strobe[lane])
+              map[8*lane +: 8] = written_data[8*lane +: 8];
+          move_links(map);
+        end
+      end
+    end
+  end
 
   // BUCKET MODEL
   // The bench keeps each bucket level in sixteenths of a word, started at 0 before the real one
@@ -504,6 +550,7 @@ module drr_tb;
   sent_t       sent [BUFFERS][$];
   int          frag_place [BUFFERS] = '{default: 0};     // -1 before the echo word, else payload words taken
   int          frag_count [BUFFERS] = '{default: 0};
+  int          frag_link [BUFFERS] = '{default: 0};
   bit          frag_gap [BUFFERS] = '{default: 0};
   int          link_owner [LINKS] = '{default: 0};
   int          link_state [LINKS] = '{default: 0};       // 0 header 0, 1 header 1, 2 payload, 3 CRC
@@ -513,6 +560,9 @@ module drr_tb;
   logic [7:0]  link_page [LINKS] = '{default: 0};
   logic [31:0] link_crc [LINKS] = '{default: 0};
   int          link_h0_load [LINKS] = '{default: 0};
+  logic [31:0] frame_echo [BUFFERS] = '{default: 0};     // header 0 of the buffer's latest frame
+  int          frame_link [BUFFERS] = '{default: 0};
+  int          frame_load [BUFFERS] = '{default: -1000};
   bit          link_shown [LINKS] = '{default: 0};
   int          link_shown_edge [LINKS] = '{default: 0};
   bit          link_held [LINKS] = '{default: 0};
@@ -549,6 +599,7 @@ module drr_tb;
       if (link_owner[link] >= 0 && link_owner[link] != buffer)
         fail($sformatf("buffer %0d starts a fragment inside one of buffer %0d on link %0d", buffer, link_owner[link], link));
       link_owner[link] = buffer;
+      frag_link[buffer] = link;
       frag_count[buffer] = int'(word[19:8]);
       frag_place[buffer] = 0;
       frag_gap[buffer] = 1'b1;
@@ -557,7 +608,7 @@ module drr_tb;
       if (frag_place[buffer] >= frag_count[buffer]) begin
         frag_place[buffer] = -1;
         frag_gap[buffer] = 1'b1;
-        link_owner[link] = -1;
+        link_owner[frag_link[buffer]] = -1;
       end
     end
   endfunction
@@ -582,14 +633,32 @@ module drr_tb;
     return entry;
   endfunction
 
+  // A move acts on link selection a few edges after the LINK_MAP write or the AXI reset, and a
+  // fragment that its old link selected before then finishes there. With every link ready, its
+  // echo word is taken at the port less than MOVE_EDGES edges after the move.
+  localparam int MOVE_EDGES = 5;
+
+  function automatic bit link_allowed(int buffer, int link);
+    if (link == link_of(buffer))
+      return 1'b1;
+    if (sent[buffer].size() == 0 || link != int'(link_map_before[2*buffer +: 2]))
+      return 1'b0;
+    return sent[buffer][0].edge_index < link_moved_edge + MOVE_EDGES;
+  endfunction
+
   function automatic void link_word(int link, logic [31:0] word, int load_edge);
     int buffer;
     logic [31:0] expected;
     case (link_state[link])
       0: begin
         buffer = int'(word[23:20]);
-        if (link_of(buffer) != link)
+        if (frame_echo[buffer] == word && frame_link[buffer] != link && load_edge - frame_load[buffer] < 16)
+          fail($sformatf("fragment %h of buffer %0d sent on links %0d and %0d", word, buffer, frame_link[buffer], link));
+        else if (!link_allowed(buffer, link))
           fail($sformatf("frame of buffer %0d on link %0d, mapped to link %0d", buffer, link, link_of(buffer)));
+        frame_echo[buffer] = word;
+        frame_link[buffer] = link;
+        frame_load[buffer] = load_edge;
         void'(take_sent(buffer, word, load_edge));
         link_buffer[link] = buffer;
         link_count[link] = int'(word[19:8]);
@@ -789,7 +858,8 @@ module drr_tb;
 
   task automatic set_link_map(input logic [31:0] map);
     write_register(ADDR_LINK_MAP, map);
-    link_map = map;
+    if (link_map != map)
+      fail($sformatf("bench: LINK_MAP write of %h not followed", map));
   endtask
 
   // Buckets keep their level through an AXI reset, so grants may resume from the first write.
@@ -1041,7 +1111,7 @@ module drr_tb;
 
   function automatic void bench_axi_reset();
     enabled = 1'b0;
-    link_map = '0;
+    move_links('0);
     buffer_rate = '{default: 0};
     buffer_depth = '{default: 0};
     link_rate = '{default: 0};
@@ -1975,6 +2045,67 @@ module drr_tb;
     read_register(16'(index_address(6, 5)), model.index[6][5]);
     one_window(64'(128 * 15), 64'(128 * 15 + 7), 16'h0040, "after core reset in access");
     check_counters();
+    echo_move_case();
+  endtask
+
+  // ECHO WORD AGAINST A LINK MOVE
+  // Buffer 3's last fragment left on link 0, and LINK_MAP then put every buffer on link 3, where
+  // buffer 12 or buffer 3 itself was served last. The map is written back to 0 as buffer 3 presents
+  // its next echo word, with the echo word swept from a few cycles before the write to a few after
+  // it. The fragment must leave once, on link 0 or on link 3.
+  task automatic echo_move_case();
+    logic [63:0] base;
+    int offset;
+    int waited;
+    bit covered [int];
+    for (int i = 0; i < 48; i++) begin
+      program_descriptor(3, i, descriptor_word(3, i, 2 + i % 3));
+      program_descriptor(12, i, descriptor_word(12, i, 2));
+    end
+    for (int trial = 0; trial < 24 && errors == 0; trial++) begin
+      base = 64'(2 * trial);
+
+      // a fragment on link 0
+      disable_router();
+      set_link_map(32'd0);
+      enable_router();
+      one_window(base, base, 16'h0008, "echo move, fragment on link 0");
+
+      // the next request held at the port, with every buffer on link 3
+      disable_router();
+      set_link_map(32'hFFFF_FFFF);
+      enable_router();
+      if (trial % 2 == 0)
+        one_window(base, base, 16'h1000, "echo move, other buffer on link 3");
+      hold_ready(16'h0008, 1'b1);
+      send(base + 1, base + 1, 16'h0008);
+      wait_sent();
+      waited = 0;
+      while (!buf_req_valid[3] && waited < 100) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      disable_router();
+
+      // The request is taken at edge t and the echo word shown from the cycle after it.
+      fork
+        set_link_map(32'd0);
+        begin
+          repeat (trial / 2) @(posedge core_clk);
+          #1;
+          hold_ready(16'h0008, 1'b0);
+        end
+      join
+      drain("echo word against a link move");
+      offset = take_edge[3] - link_moved_edge;
+      covered[offset] = 1'b1;
+      if (verbose)
+        $display("echo move: request taken %0d edges after the LINK_MAP write", offset);
+    end
+    for (int k = -3; k <= 6; k++)
+      if (errors == 0 && !covered.exists(k))
+        fail($sformatf("echo move: no trial took the request %0d edges after the LINK_MAP write", k));
+    check_counters();
   endtask
 
 
@@ -2081,6 +2212,7 @@ module drr_tb;
     check_counters();
     pacer_wait_case();
     depth_write_case();
+    link_move_case();
   endtask
 
   // INDEX
@@ -2496,6 +2628,7 @@ module drr_tb;
   bit          load_shown [BUFFERS] = '{default: 0};
   int          load_count [BUFFERS] = '{default: 0};
   int          load_edge [BUFFERS] = '{default: 0};
+  int          take_edge [BUFFERS] = '{default: 0};   // latest request transfer
   int          wait_buffer = -1;
   int          wait_from = -1;
   int          wait_longest = 0;
@@ -2510,6 +2643,8 @@ module drr_tb;
         load_count[b]++;
         load_edge[b] = int'(cycle) - 1;
       end
+      if (core_rst_n && buf_req_valid[b] && buf_req_ready[b])
+        take_edge[b] = int'(cycle);
       load_shown[b] = core_rst_n && buf_req_valid[b] && !buf_req_ready[b];
     end
   end
@@ -2679,6 +2814,94 @@ module drr_tb;
     check_counters();
   endtask
 
+  // LINK MOVE DURING GRANTS
+  // Buffer 8's requests are granted back to back when ENABLE is cleared and LINK_MAP moves the
+  // buffer to another link. The write is swept over the cycles of the grant cadence, with the
+  // window sent at two ts_clk phases. Every request must come once, and the buffer must then be
+  // served on its new link.
+  task automatic link_move_case();
+    logic [31:0] map;
+    logic [63:0] base;
+    int link;
+    int loads;
+    int waited;
+    disable_router();
+    map = MAP_MODULO;
+    set_link_map(map);
+    set_buckets(255, 16'hFFFF, 255, 16'hFFFF);
+    for (int i = 0; i < 68; i++)
+      program_descriptor(8, i, descriptor_word(8, i, 1));
+    enable_router();
+
+    link = 0;
+    for (int trial = 0; trial < 12 && errors == 0; trial++) begin
+      base = 64'(128 * trial);
+      loads = load_count[8];
+      repeat (trial / 6) @(posedge ts_clk);
+      send(base, base + 63, 16'h0100);
+      wait_sent();
+      waited = 0;
+      while (load_count[8] < loads + 4 && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+
+      // move
+      disable_router();
+      repeat (trial % 6) @(posedge core_clk);
+      link = (link + 3) % LINKS;
+      map[17:16] = 2'(link);
+      set_link_map(map);
+      if (load_count[8] - loads >= 64)
+        fail("link move: every request was granted before the move");
+      drain("link move during grants", 2000);
+      if (load_count[8] - loads != 64)
+        fail($sformatf("link move: %0d requests loaded for a window of 64 slots", load_count[8] - loads));
+
+      // served on the new link
+      enable_router();
+      one_window(base + 64, base + 67, 16'h0100, "after a link move");
+    end
+    check_counters();
+  endtask
+
+  // AXI RESET DURING GRANTS
+  // Buffer 8 is on link 2 while its requests are granted back to back, and an AXI reset returns
+  // LINK_MAP to 0. The reset is swept over the cycles of the grant cadence. Requests granted before
+  // the reset and those left in the queue must each come once, on link 0 for those taken after it.
+  task automatic axi_reset_move_case();
+    int loads;
+    int waited;
+    for (int i = 0; i < 52; i++)
+      program_descriptor(8, i, descriptor_word(8, i, 1));
+    for (int trial = 0; trial < 6 && errors == 0; trial++) begin
+      disable_router();
+      set_link_map(32'h0002_0000);
+      set_buckets(255, 16'hFFFF, 255, 16'hFFFF);
+      enable_router();
+      loads = load_count[8];
+      send(reset_base, reset_base + 47, 16'h0100);
+      wait_sent();
+      waited = 0;
+      while (load_count[8] < loads + 4 && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      repeat (trial) @(posedge core_clk);
+      #(0.3 * period_ns);
+      pulse_resets(1'b0, 1'b1, 1'b0);
+      if (load_count[8] - loads >= 48)
+        fail("AXI reset move: every request was granted before the reset");
+      restore_configuration();
+      drain("AXI reset during grants");
+      if (load_count[8] - loads != 48)
+        fail($sformatf("AXI reset move: %0d requests loaded for a window of 48 slots", load_count[8] - loads));
+      one_window(reset_base + 48, reset_base + 51, 16'h0100, "after an AXI reset during grants");
+      next_region();
+    end
+    check_counters();
+  endtask
+
   // RESET CASES
   // Whether the response of the access in flight had been registered, or taken by the master,
   // when a reset was asserted. An AXI reset loses a response that was not yet taken.
@@ -2692,9 +2915,7 @@ module drr_tb;
     while (!(axi_phase && (write ? (axi_awvalid && axi_awready && axi_wvalid && axi_wready) : (axi_arvalid && axi_arready))));
   endtask
 
-  // Every buffer is on link 0 here, so that an AXI reset leaves LINK_MAP as it was. The bench's
-  // link monitor follows the map of the moment and cannot follow a fragment that finishes on its
-  // old link.
+  // Every buffer is on link 0 here, so that an AXI reset leaves LINK_MAP as it was.
   task automatic restore_configuration();
     disable_router();
     set_link_map(32'd0);
@@ -2745,6 +2966,7 @@ module drr_tb;
     reset_then_access(1'b1, 1'b0, 1'b1, "core and timing-system resets");
     reset_then_access(1'b1, 1'b1, 1'b0, "core and AXI resets");
     reset_then_access(1'b0, 1'b1, 1'b1, "AXI and timing-system resets");
+    axi_reset_move_case();
 
     // A reset of one domain in each core cycle of an index access crossing to the core.
     address = 16'(index_address(6, 20));
