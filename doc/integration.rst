@@ -389,7 +389,7 @@ alone or together, and all three are asserted together at power-up. The DRR inte
      - what the chip must do
    * - ``core_rst_n``
      - every core_clk register and the trigger FIFO's read side, which discards the FIFO's contents. The configuration is kept.
-     - The buffers must drop their outstanding requests and any fragment in progress while it is asserted, and the link receivers must drop a partial frame, because neither port carries a frame marker. AXI accesses to the index and the counters complete with SLVERR during the reset. ``trig_ready`` falls at the third or fourth ts_clk edge after the reset is asserted, and commands taken before then are discarded with the rest of the FIFO.
+     - The buffers must drop their outstanding requests and any fragment in progress while it is asserted, and the link receivers must drop a partial frame, because neither port carries a frame marker. AXI accesses to the index and the counters complete with SLVERR during the reset. ``trig_ready`` falls at the third ts_clk edge after the reset is asserted (the fourth when the assertion meets an edge), and commands taken before then are discarded with the rest of the FIFO.
    * - ``axi_rst_n``
      - the AXI4-Lite slave and every configuration register
      - The router is disabled and grants nothing until software writes the configuration and sets ENABLE again. Fragments that have started finish on their link.

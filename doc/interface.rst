@@ -319,8 +319,17 @@ A buffer answers each request with one fragment: the echo word, then the word co
 words. It answers in request order. Each buffer goes to the link that LINK_MAP gives. Each link
 selects one buffer at a time, at fragment boundaries, in round-robin order among its buffers
 that present an echo word. The order of two fragments that are ready for one link at the same
-boundary is free, and each leaves whole. After a LINK_MAP change a buffer's fragments keep request
-order on each link, and a later one may leave its new link before an earlier one leaves the old.
+boundary is free, and each leaves whole. A link selects a buffer at a core edge, and from that
+edge it raises the buffer's ``buf_frag_ready`` for the echo word as soon as its lane has room. The
+fragment has started once its link has selected it, and it then leaves whole on that link,
+whatever LINK_MAP or an AXI reset does afterwards.
+
+The links select under the core copy of LINK_MAP. The copy takes a write at the third core edge
+after the axi_clk edge that transfers it, so selections follow the new map from the fourth core
+edge on. An AXI reset returns the copy to 0 (every buffer on link 0) at the first core edge after
+``axi_rst_n`` falls, and selections follow that map from the next edge on. After a LINK_MAP change
+a buffer's fragments keep request order on each link, and a later one may leave its new link
+before an earlier one leaves the old.
 
 The router holds the selected buffer's ``buf_frag_ready`` low for one cycle after the echo word
 and for one cycle after the last payload word, and low for every buffer that is not selected.
@@ -494,7 +503,7 @@ asserted together.
      - what the ports show
    * - ``core_rst_n``
      - every core_clk register (table, positions, marks, queues, buckets, crossbar, counters) and the FIFO read side, which discards the FIFO's contents; the configuration is kept
-     - ``buf_req_valid``, ``buf_frag_ready`` and ``link_valid`` low; ``trig_ready`` low from the third or fourth ts_clk edge after ``core_rst_n`` falls until the flush has crossed back, and commands taken before then are discarded with the rest of the FIFO; index and counter accesses give SLVERR; other registers answer
+     - ``buf_req_valid``, ``buf_frag_ready`` and ``link_valid`` low; ``trig_ready`` low from the third ts_clk edge after ``core_rst_n`` falls (the fourth when the fall meets an edge) until the flush has crossed back, and commands taken before then are discarded with the rest of the FIFO; index and counter accesses give SLVERR; other registers answer
    * - ``axi_rst_n``
      - the AXI4-Lite slave and every configuration register, which return to their reset values; the core then takes no command and grants nothing, and fragments that have started finish on their link
      - AXI ready outputs low and ``axi_phase`` low; ``trig_ready`` falls once the FIFO is full
