@@ -94,6 +94,9 @@ case $check in
     prover="orpos; bmc3 -F 4; ind -F 4"
     shared_exposed="w:g_entry*.done w:page_shift w:top w:below_top"
     original_exposed="w:g_entry*.extend w:g_entry*.extend_compare" ;;
+  # fifo_read_reset stays undecided with scorr and pdr past 600 s, so its harness asserts the
+  # two FIFOs' registers equal, apart from the variant's read pointer in a reset of both sides,
+  # and what the original holds then. These make the assertions inductive for pdr.
   fifo_read_reset | fifo_read_reset_walk)
     module=drr_async_fifo
     sources="rtl/drr_async_fifo.sv rtl/drr_sync.sv rtl/drr_reset_sync.sv rtl/drr_clock_gate.sv"
@@ -101,13 +104,14 @@ case $check in
     parameters="-G WIDTH=1"
     more_tops="drr_reset_sync"
     exposed="w:read_pointer_gray w:g_pointer_sync*u_read_pointer_sync.first_stage w:g_pointer_sync*u_read_pointer_sync.q"
+    if [ $check = fifo_read_reset ]; then
+      exposed=
+      shared_exposed=$(for wire in write_pointer_gray write_open read_pointer_gray read_flush write_live u_write_reset_sync.first_stage read_busy u_read_flush_sync.first_stage 'g_pointer_sync*.first_stage' 'g_pointer_sync*.q' 'g_entry*.storage' 'g_entry*.u_gate.enable' u_read_gate.u_gate.enable; do printf 'w:%s ' "$wire"; done)
+    fi
     multiclock=on ;;
   *) fail "unknown check $check" ;;
 esac
 
-# Signal correspondence first merges the registers that the two FIFOs share, without which pdr
-# runs past 600 s on the comparison.
-[ $check != fifo_read_reset ] || prover="scorr; pdr"
 patch_file=${case_patch:-$mutant}
 harness=tests/equivalence/$check.sv
 work=${work:-build/own_checks/equivalence_$check${case_patch:+_$(basename $case_patch .patch)}}

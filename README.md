@@ -334,7 +334,11 @@ within the specification catches it:
   a reset, with every reset pin low for at least 20 core edges and at most two core edges
   between ts_clk edges (abc pdr, about 30 s). It fails with 18 core edges. With that result as
   an assumption, `make equivalence-fifo_read_reset` proves the two FIFOs equal at their ports
-  (abc scorr and pdr, about 4 minutes).
+  (abc pdr, about 2 s). Its harness also asserts that both copies hold the same registers,
+  except the variant's read pointer and its write-side synchronizer during a reset of both
+  sides, when the original's pointers are zero, its write side closed and its read side
+  flushing. With these the assertions are inductive. `fifo_write_open_early.patch` fails in
+  frame 5 at `write_ready`.
 - the queue memory's port-0 select held on (sign-off's mutant 20, `port0_select` stuck at 1 in
   `drr_sram_256x32` of `drr_request_queue`, group 0), which writes the group's pending word to
   its buffer's next free word in every idle cycle. That word would only matter with 64 words of
