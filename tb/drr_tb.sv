@@ -327,6 +327,7 @@ module drr_tb;
   realtime     command_time [int];
   logic [127:0] held_commands[$];
   int          held_ids[$];
+  int          defer_from = 32'h7FFF_FFFF;  // commands from this one on wait for ENABLE, as when disabled
   bit          time_requests = 0;  // judge request latency of commands taken now
   int          request_worst = 0;
   int          requests_seen = 0;
@@ -375,7 +376,7 @@ module drr_tb;
     // A core reset discards whatever the FIFO holds.
     if (!core_rst_n)
       return;
-    if (!enabled) begin
+    if (!enabled || id >= defer_from) begin
       command_timed[id] = 1'b0;
       held_commands.push_back(command);
       held_ids.push_back(id);
@@ -1948,6 +1949,7 @@ module drr_tb;
     reset_cases();
     core_reset_trig_ready();
     axi_reset_at_decode();
+    stalled_decode_cases();
   endtask
 
   // TRIG_READY AT A CORE RESET
@@ -2071,6 +2073,119 @@ module drr_tb;
     set_buffer_bucket(13, 16, 64);
     set_link_bucket(0, 16, 4096);
     enable_router();
+  endtask
+
+  // PAGE_SHIFT CHANGE AT A STALLED DECODE
+  // Buffer 0 takes no request and its window is longer than its request queue, so the head entry
+  // stays open and seven one-slot windows fill the table behind it. The ninth window waits for the merger, the tenth command waits in decode and
+  // eight more fill the FIFO. ENABLE then falls and PAGE_SHIFT changes, by a write or by an AXI
+  // reset, and the table drains with ENABLE clear. The ninth and tenth must be requested with the
+  // slots of the old PAGE_SHIFT. The eight are decoded with the new one once ENABLE is set again,
+  // and lie below the history of the old newest end, so they are requested only if the enable
+  // cleared it.
+  localparam int STALL_BUFFERS [WINDOW_ENTRIES + 2] = '{0, 5, 10, 15, 1, 4, 11, 14, 9, 13};
+  localparam int FILL_BUFFER = 6;
+  localparam int FILL_COMMANDS = FIFO_DEPTH + 2;
+  localparam logic [63:0] STALL_BASE = 64'd5120;
+  localparam logic [63:0] FILL_BASE = 64'd2560;
+
+  function automatic logic [63:0] stall_first(int k);
+    if (k == 0)
+      return STALL_BASE;
+    if (k < WINDOW_ENTRIES)
+      return STALL_BASE + 64'(100 + 2 * k);
+    return STALL_BASE + 64'(k == WINDOW_ENTRIES ? 120 : 124);
+  endfunction
+
+  function automatic logic [63:0] stall_last(int k);
+    if (k == 0)
+      return STALL_BASE + 64'd99;
+    if (k < WINDOW_ENTRIES)
+      return stall_first(k);
+    return STALL_BASE + 64'(k == WINDOW_ENTRIES ? 121 : 126);
+  endfunction
+
+  function automatic logic [127:0] shifted_command(logic [63:0] first, logic [63:0] last, int buffer,
+                                                   int shift);
+    trigger_number++;
+    return command_word(48'(first << shift) + 48'd1, 48'(last << shift) + 48'((64'd1 << shift) - 64'd1),
+                        16'd1 << buffer, TYPE_TRIGGER, trigger_number);
+  endfunction
+
+  task automatic stalled_decode_cases();
+    int entry;
+    for (int k = 0; k < WINDOW_ENTRIES + 2; k++)
+      for (logic [63:0] slot = stall_first(k); slot <= stall_last(k); slot++) begin
+        entry = int'(slot % HISTORY);
+        program_descriptor(STALL_BUFFERS[k], entry, descriptor_word(STALL_BUFFERS[k], entry, 1));
+      end
+    for (int k = 0; k < FILL_COMMANDS; k++) begin
+      entry = int'((FILL_BASE + 64'(2 * k)) % HISTORY);
+      program_descriptor(FILL_BUFFER, entry, descriptor_word(FILL_BUFFER, entry, 1));
+    end
+    page_shift_at_stalled_decode(1'b0, 4, 6);
+    page_shift_at_stalled_decode(1'b1, 6, 4);
+    check_counters();
+  endtask
+
+  task automatic page_shift_at_stalled_decode(input bit axi, input int old_shift, input int new_shift);
+    string phase;
+    int in_fifo;
+    int waited;
+    if (axi)
+      phase = $sformatf("PAGE_SHIFT %0d to %0d by an AXI reset at a stalled decode", old_shift, new_shift);
+    else
+      phase = $sformatf("PAGE_SHIFT %0d to %0d by a write at a stalled decode", old_shift, new_shift);
+    disable_router();
+    set_page_shift(old_shift);
+    enable_router();
+
+    // fill
+    hold_ready(16'h0001, 1'b1);
+    table_hold_from = commands;
+    table_hold = 1'b1;
+    defer_from = commands + WINDOW_ENTRIES + 2;
+    for (int k = 0; k < WINDOW_ENTRIES + 2; k++)
+      source.push(shifted_command(stall_first(k), stall_last(k), STALL_BUFFERS[k], old_shift));
+    for (int k = 0; k < FILL_COMMANDS; k++)
+      source.push(shifted_command(FILL_BASE + 64'(2 * k), FILL_BASE + 64'(2 * k), FILL_BUFFER, new_shift));
+    wait_cycles(100);
+    in_fifo = commands - table_hold_from - (WINDOW_ENTRIES + 2);
+    if (trig_ready || source.idle())
+      fail($sformatf("%s: trig_ready high behind a full table", phase));
+    if (in_fifo != FIFO_DEPTH)
+      fail($sformatf("%s: %0d commands left the FIFO behind a full table, expected %0d", phase,
+                     commands - table_hold_from - FIFO_DEPTH, WINDOW_ENTRIES + 2));
+
+    // change
+    if (axi) begin
+      off_edge();
+      pulse_resets(1'b0, 1'b1, 1'b0);
+      set_buckets(16, 64, 16, 4096);
+    end else begin
+      disable_router();
+      set_page_shift(new_shift);
+    end
+    if (model.page_shift != new_shift)
+      fail($sformatf("bench: PAGE_SHIFT %0d after the change, expected %0d", model.page_shift, new_shift));
+    wait_cycles(20);
+
+    // drain with ENABLE clear
+    release_table(phase);
+    hold_ready(16'h0001, 1'b0);
+    waited = 0;
+    while (pending_required() != 0 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (pending_required() != 0)
+      report_missing({phase, ", ENABLE clear"});
+    wait_cycles(20);
+
+    // the FIFO at the new PAGE_SHIFT
+    defer_from = 32'h7FFF_FFFF;
+    enable_router();
+    drain(phase);
   endtask
 
   // AXI
