@@ -1068,3 +1068,14 @@ not reach that figure.
      - 
      - 
      - ``f16_f18_fix_stage.rst``
+   * - F21
+     - 0790481, clean clone of 0790481 with an empty build folder, 8 threads
+     - every stage from synthesis; global-route stage -0.673 ns on 44 endpoints at ss on its estimate (placement -0.175 ns, 11 endpoints, ideal clocks); in the route stage when recorded
+     - -0.673
+     - -15.7
+     - 154 at placement
+     - +0.089
+     - 
+     - 
+     - 72,153
+     - ``f21_mended_rtl.rst``

@@ -1,0 +1,136 @@
+F21: five RTL mends, their tests, and the first layout run of the mended RTL
+===========================================================================
+
+Five defects were found at the ports of the signed-off RTL (665dc03, sign-off S7). Each is mended
+at its cause in 0790481, and each has a test in the project's testbench that fails on the RTL
+before the mend and passes after it. Run F21 then started every stage of the flow from an empty
+build folder in a clean clone of 0790481, at 8 threads, on a replaced machine (no earlier
+database was left).
+
+Defects and mends
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect
+     - cause
+     - mend
+   * - A LINK_MAP change (or an AXI reset) between a buffer's pick and its grant lets the new link
+       pick the buffer again: the request is loaded twice, a head that is not valid is taken, and
+       the buffer gets no request until a core reset, so the table fills
+     - ``drr_pacer``: a buffer with its grant in flight (grant high, output not yet loaded) was
+       still eligible
+     - such a buffer is not eligible
+   * - A buffer moved to the link that served it last, as it presents an echo word, is granted by
+       both lanes, and its fragment leaves on both links
+     - ``drr_lane_select``: the held round-robin winner came from requests registered under the
+       old map and was not masked by the current one, while the repeat path was
+     - the held winner is masked with the current map
+   * - A one-cycle drop of ``link_ready`` costs the link two cycles
+     - ``drr_lane_select``: the port ready was cut whenever the first skid entry filled, and
+       reaches the word through two registers, so the cut lasted two cycles and the lane ran
+       empty for one
+     - ready is cut only when the words on their way could overfill the three-word stage (the
+       second entry fills, or the first fills while a word is transferred at the port); an
+       assertion checks that no word arrives at a full stage
+   * - A command that leaves the FIFO as an AXI reset begins is decoded with PAGE_SHIFT's reset
+       value
+     - ``drr_trigger_ingress``: the page-shift terms followed the core copy at every edge, and
+       decode waited for them after a change
+     - the terms hold while a command waits in decode, and decode no longer waits
+   * - A core reset alone drops ``trig_ready`` between ts_clk edges
+     - ``drr_async_fifo``: the read side's reset cleared the write side's open flag and set the
+       flush synchronizer asynchronously
+     - both are reset by the write side's reset alone, and the open flag closes at a ts_clk edge
+       from the synchronized flush; the crossing records name the flops that the core reset
+       still clears
+
+Tests
+-----
+
+Every test lives in an existing run. "Before" is the RTL of de83a7c, "after" that of 0790481.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, test
+     - before
+     - after
+   * - ``pacing``, LINK_MAP moves buffer 8 during 64 back-to-back grants, 12 trials over the
+       grant cadence
+     - ``unexpected or repeated request 02800109 on buffer 8``, 65 requests loaded for 64 slots,
+       then no request for the next window
+     - pass
+   * - ``resets``, an AXI reset in traffic returns LINK_MAP from 2 to 0, 6 trials
+     - ``unexpected or repeated request 51800104 on buffer 8``, 49 requests for 48 slots
+     - pass
+   * - ``axi``, LINK_MAP written back to 0 as buffer 3 presents its echo word, 24 trials from
+       4 edges before to 7 after the write
+     - ``fragment 00300295 of buffer 3 sent on links 0 and 3``
+     - pass
+   * - ``link_stall``, ``link_ready`` low one cycle at each of the 43 positions of a 40-word
+       frame
+     - 40 errors, for example ``link 0 ready and idle at word 11 of frame 0``
+     - pass, no idle ready cycle
+   * - ``resets``, ``axi_rst_n`` at 30 times over a command's crossing, PAGE_SHIFT 5
+     - 5 of 30 failures, for example 5 requests for the window's slots at PAGE_SHIFT 4 where 3
+       were expected
+     - pass, 3 requests at every reset time
+   * - ``resets``, ``core_rst_n`` alone at 8 phases of ts_clk and once with ts_clk stopped
+     - ``trig_ready changed to 0 0.500 ns after a ts_clk edge`` in all 9 cases
+     - pass, ``trig_ready`` low from the third ts_clk edge, and the 3 commands taken before it
+       never requested
+
+Sign-off's mutant check on cf3529a (``--only lock,design,bench,mutants,coverage``) caught 26 of
+30 and 19 of 20, with the four known survivors and one new one in control logic: the hold of the
+page-shift terms stuck off (``'!window_free' stuck at 0``). The decode test above decodes the
+command at once, so the hold never mattered in it. A further test in ``resets`` (cdf9e9c) stalls
+a command in decode behind a full table and changes PAGE_SHIFT by a write and by an AXI reset
+while it waits. With that mutant it gives 26 errors (``no request for buffer 13 slot
+000000000000147c``), and it passes on the RTL. On 85d19cd, in a clean clone with an empty HOME
+(``make test`` at NUM_THREADS=4), the mutant check caught 26 of 30 and 20 of 20, with the four
+known survivors.
+
+The project's proof that the FIFO's read pointer needs no reset (``make
+equivalence-fifo_read_reset``) stayed undecided after 600 s on the mended FIFO, and after 2,400 s
+in a trial with the limit raised. The harness now asserts the two FIFOs' hidden registers equal,
+and the proof passes in 2 s with pdr; its bad input (``fifo_write_open_early``) fails in frame 5
+in 1 s (51b8bb1).
+
+The bench's figures are unchanged: link rate 1000, fragment latency 5, request latency 11. The
+benches run at WINDOW_ENTRIES 8 only. None of the five mended modules has that parameter.
+
+Layout run F21
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - F21 (RTL 0790481)
+     - F3 (RTL 665dc03)
+     - run time (F21)
+   * - synthesis
+     - 72,153 cells, 672,266 um2
+     - 72,202 cells
+     -
+   * - placement, ideal clocks
+     - -0.175 ns, 11 endpoints; 12.0 ns: -0.675 ns, 154 endpoints; 52.0%
+     - -0.054 ns, 1 endpoint
+     - 3,165 s
+   * - tree, after its repair
+     - -0.463 ns, 28 endpoints; hold -0.356 ns at ff; core_clk 0.442 ns
+     - setup met; core_clk 0.442 ns
+     - 1,406 s
+   * - global-route stage
+     - -0.673 ns, 44 endpoints, TNS -15.7 ns (ss session); hold +0.089 ns at ff; core_clk
+       0.481 ns, axi_clk 0.378 ns
+     - -0.003 ns, 1 endpoint; core_clk 0.450 ns
+     - 2,100 s
+
+The worst path at every stage runs from the merger's newest end (``u_merger.newest_end``) through
+the slot search of index group 1 to ``check_distance``, the path that S4 also had worst; none of
+the mended modules is on it. The tree's first timing report read -3.209 ns at
+``u_xbar.g_link[3].u_lane.remaining[9]``, which the tree stage's own repair removed in its first
+pass. F21 runs 1.5 to 2 times slower per stage than F3, beside the test runs of this work.

@@ -15,7 +15,10 @@ timing ECO on the routed database.
 
 Figures name their run (records in `runs/`) and the commit they come from. Timing is sign-off's,
 on extracted parasitics with 5% derates, where the run reached sign-off; otherwise the stage is
-named. S7 is the last sign-off (not signed off: SIGNOFF FAIL only because the pending row for
+named. The RTL changed at 0790481 (five mends, `runs/f21_mended_rtl.rst`). Every layout and
+sign-off figure below is of the RTL before it (665dc03), and no layout of the current RTL has
+reached detailed routing yet (run F21). The bench, mutant and coverage figures are of the
+current RTL where they name a commit from 0790481 on. S7 is the last sign-off (not signed off: SIGNOFF FAIL only because the pending row for
 setup had nothing left under it, which is removed since; every other miss lies under a row of
 `signoff/pending`). It reads run F16's final database: S5's build folder (below) with the fix
 stage of d097061 (`runs/f16_f18_fix_stage.rst`, short excerpt `runs/s7_signoff.txt`). S6 read
@@ -36,14 +39,14 @@ database with only the changed nets routed again; F15 ran it to the end for the 
 | hold, every corner | 0.05 ns uncertainty | sign-off: +0.051 ns worst (ff), +0.135 ns at tt, +0.308 ns at ss, met in every mode and corner (S7). S6 +0.038 ns. S5: +0.021 ns at ff, +0.094 ns at tt, +0.287 ns at ss, met in every mode and corner (S5). S4 +0.023 ns. S3 +0.036 ns, S1 +0.032 ns; R7 -0.704 ns | not started |
 | core_clk skew | at most 0.50 ns at ss (plan) | clock check on F16's final database (d097061): passes in both modes at ss and ff, core_clk 0.469 ns at ss (4.198 to 4.667 ns), axi_clk 0.303 ns, ts_clk 0.211 ns; the check reads the flow's extraction, and sign-off's figure on the kit's extraction is 0.549 ns, over the plan's target (S7). F15 (54caaae): core_clk 0.451 ns, axi_clk 0.774 ns, fails. S5's: 0.614 ns at ss (4.047 to 4.661 ns), fails; sign-off's figure 0.615 ns. S4 0.586 ns, S3 0.697 ns, S1 0.713 ns, R7 1.65 ns. Trial R2 (three rounds of the repair's skew step): 0.461 ns on the step's parasitics, 0.581 ns after the fresh route | frozen with the base |
 | clock tree, sign-off | clock-pin slew 150 ps at tt, port registers within 0.5 ns | no pin over 150 ps, port registers within their window, 0.374 ns (S7). S6 the same. S5: 10 pins over 150 ps, worst 266.2 ps, all on one leaf net routed on met1 and met2; port registers within the window, 0.405 ns (S5). S4 10 pins, worst 288.9 ps; S1 31 pins; R7 135 pins | frozen with the base |
-| link rate, sustained | 1000 words per 1000 cycles | 1000 (sign-off bench `workload`, S5, RTL 665dc03) | same RTL |
-| fragment latency | at most 6 cycles | 5 (sign-off bench `latency`, S5) | same RTL |
-| request latency | at most 11 cycles | 11 (sign-off bench `latency`, S5) | same RTL |
+| link rate, sustained | 1000 words per 1000 cycles | 1000 (sign-off bench `workload`, `make test` on 85d19cd, RTL 0790481); 1000 in S5 (RTL 665dc03) | same RTL |
+| fragment latency | at most 6 cycles | 5 (sign-off bench `latency`, 85d19cd); 5 in S5 | same RTL |
+| request latency | at most 11 cycles | 11 (sign-off bench `latency`, 85d19cd); 11 in S5 | same RTL |
 | open-window table | 8 to 16 entries | 8 windows in 8 places (merge run capacity case, cdd2796) | same RTL |
 | die outline | frozen at RTL freeze, at most 5,679,000 um2 | 2911.80 x 1950.24 um (5,678,709 um2), 45.95% starting utilization (R8) | same outline |
 | size | 74,000 cells (locked ceiling) | 72,194 cells in sign-off's count, 94,577 placed with the tree, buffers and taps, 54.9% utilization (S4); 72,202 in synthesis (F3, P12) | not started |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (sign-off mutants check, S5) | same RTL |
-| line and branch coverage | 90% | 100% of lines, 99.4% of branches (S5) | same RTL |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (sign-off mutants check, `make test` on 85d19cd); 26 of 30, 20 of 20 in S5 | same RTL |
+| line and branch coverage | 90% | 100% of lines, 99.4% of branches (`make test` on 85d19cd, and S5) | same RTL |
 | routing | no overflow, no violation | DRC and LVS pass at sign-off (S7, S6, S5, S4); the fix stage's local routes reached 0 violations, the slow session's in 10 iterations and 2,500 s (F16); the fix stage's local routes reached 0 violations, the slow session's in 9 iterations and 1,320 s (F15); the post-route repair's fresh route reached 0 violations after 22 iterations (F3); the route stage's detailed route reached 0 after 23 iterations in 68 minutes (F3). F2 without the west mouths' blockages: 985 violations after 16 iterations, ended unfinished. Layers: 67.4% of the wire on met1 and met2, 5.6% on met4 (S5) | not started |
 | antennas | no violation | 28 nets (S7); 32 nets (S6, fix stage's diodes); 403 nets (S5); 385 (S4); 452 before the post-route repair (S3); S1 520, R7 540 | not started |
 | slew and capacitance | Liberty's and 0.75 ns | 223 pins over in slew at ss, 13 at tt, 5 at ff; 1 over capacitance, 34.9 fF (S7). S6: 226 pins over in slew at ss, 13 at tt, 5 at ff; 1 over capacitance, 34.9 fF. S5: 221 pins over in slew at ss, 13 at tt, 5 at ff; 1 over capacitance, 34.9 fF on queue SRAM 0's dout1[5] (S5). S4 with scan_en held in the repair: 880, 96 and 46 (660 of those at ss on the scan-enable network) and 1 at 32.67 fF; S3 844 and none; S1 1,167 and 6 | not started |
@@ -53,8 +56,32 @@ database with only the changed nets routed again; F15 ran it to the end for the 
 
 ## Status
 
-Nothing is signed off, and release 1.0 has not been made. The base revision now meets timing
-at 12.5 ns at sign-off but does not yet pass it. Its last sign-off (S7, commit d097061, on run
+Nothing is signed off, and release 1.0 has not been made.
+
+The current RTL (0790481) mends five defects found at the ports of the RTL that S7 signed off:
+a LINK_MAP change or an AXI reset between a buffer's pick and its grant granted one request
+twice and then stalled the router; a buffer moved to the link that had served it last, as it
+presented an echo word, sent its fragment on both links; a one-cycle drop of `link_ready` cost
+the link two cycles; a command leaving the FIFO as an AXI reset began was decoded with
+PAGE_SHIFT's reset value; and a core reset alone dropped `trig_ready` between ts_clk edges.
+Each has a test in the testbench that fails on the RTL before and passes on the mended RTL, and
+one more test kills the mutant that sign-off's mutant check found surviving in the new decode
+hold (`runs/f21_mended_rtl.rst`). The benches, mutants (26 of 30, control 20 of 20 on 85d19cd)
+and coverage pass, with link rate 1000, fragment latency 5 and request latency 11. The interface
+note states the mended behaviour (when a fragment has started, when the links follow a LINK_MAP
+write or an AXI reset, the PAGE_SHIFT that decodes a command, and when `trig_ready` falls after a
+core reset) and closes nine further gaps.
+
+Open for the current RTL: its layout and sign-off. Run F21 builds every stage from an empty
+build folder in a clean clone of 0790481 at 8 threads. Its global-route stage misses 12.5 ns by
+0.673 ns on 44 endpoints at ss on the estimate, where F3 (RTL 665dc03) missed by 0.003 ns on one,
+on the known path from the merger's newest end into an index group's slot search, which no mend
+touches. F21 was in its route stage when this was written; its later figures are in its record.
+Sign-off's crossing check, which reads the final database, has not run on the mended FIFO.
+Until a sign-off of the current RTL exists, the figures below are S7's, of the RTL before.
+
+The base revision of the RTL before the mends met timing at 12.5 ns at sign-off but did not pass
+it. Its last sign-off (S7, commit d097061, on run
 F16: S5's database with the fix stage on the kit's extraction) ends SIGNOFF FAIL on one item,
 the pending row for setup, under which nothing fails any more and which is removed since; with
 it gone the same figures read SIGNOFF OPEN. Setup is met (+0.048 ns at ss), and hold (+0.051 ns
@@ -318,6 +345,20 @@ pending rows and in `runs/f16_f18_fix_stage.rst`):
   table and the history. Details below.
 - The specification accepts that an oversubscribed link can starve a large head request; the
   wait is bounded only under the bucket conditions that the interface note gives.
+- Limits of the tests of the five mends (`runs/f21_mended_rtl.rst`). The benches run at
+  WINDOW_ENTRIES 8 only, although none of the mended modules has that parameter. The link-move
+  tests accept a fragment on the old link only up to 5 edges after the move, which holds with
+  every link ready; no test moves the map under link back-pressure. The failing alignments are
+  narrow (one phase of four in the grant cadence), and the sweeps cover every phase at the
+  bench's own timing. The stalled-decode test expects exactly ten commands out of the FIFO (eight
+  in the table, one held window, one in decode), a depth that the interface note does not state.
+  A metastable first stage, which gives the fourth ts_clk edge for `trig_ready` after a core
+  reset, is not simulated. None of the new tests has run on a gate-level netlist.
+- The FIFO proof (`make equivalence-fifo_read_reset`) takes a reset release and a clock edge in
+  the same step as reset first. A core-reset release at the instant the write side enters a
+  reset again, which needs a write-side reset shorter than the minimum, is not covered.
+- The merger's serial-compare faults patch (`tests/cases/merge_compare_faults.patch`) no longer
+  applies to the merger (already so at de83a7c), so that bad input of the merge run was not run.
 
 ### Surviving mutants
 
