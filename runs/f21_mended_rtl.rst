@@ -130,7 +130,51 @@ Layout run F21
      - 2,100 s
 
 The worst path at every stage runs from the merger's newest end (``u_merger.newest_end``) through
-the slot search of index group 1 to ``check_distance``, the path that S4 also had worst; none of
-the mended modules is on it. The tree's first timing report read -3.209 ns at
+the page index's shared history advance (``advance``, broadcast to the four index groups) to
+``check_distance`` in index group 1, the path that S4 also had worst; none of the mended modules
+is on it. Read on the global-route stage's database with the placement estimate
+(``report_checks -format full_clock_expanded`` to ``check_distance[4]``), its launch clock arrives
+at 4.632 ns and its capture clock at 4.082 ns, so 0.55 ns of core_clk's skew lies against it: the
+two branches part at the tree's first level (``clkbuf_1_1_0`` against ``clkbuf_1_0_0``), and the
+leaf balance leaves a leaf alone within its 0.35 ns window and 0.2 ns step below the latest
+register. The data also crosses about 1.35 mm, from the advance logic at x = 2,405 um, beside the
+merger, to the group's registers at x = 1,055 to 1,152 um (``buf_16`` and ``buf_8`` on the way).
+Sizing alone does not move it: the route stage's setup repair took -0.691 to -0.689 ns. The tree's first timing report read -3.209 ns at
 ``u_xbar.g_link[3].u_lane.remaining[9]``, which the tree stage's own repair removed in its first
 pass. F21 runs 1.5 to 2 times slower per stage than F3, beside the test runs of this work.
+
+Trial T21: a tighter leaf balance
+---------------------------------
+
+T21 ran F21's tree and global-route stages from F21's placed database, with core_clk's leaf
+balance window narrowed from 0.35 to 0.20 ns (an edit of ``flow/clock_balance.tcl`` in the
+trial's clone only, not committed), to see whether the skew against the worst path is the
+cause of the miss. The balance reached 0.290 ns over 1,118 delay buffers (F21: 0.442 ns over
+513), but after the tree stage's own setup and hold repair core_clk read 4.273 to 4.718 ns, a
+skew of 0.445 ns, and setup -0.470 ns on 30 endpoints against F21's -0.463 ns on 28. T21 was
+stopped there, since the narrower window bought nothing at that stage and doubled the delay
+buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree stage
+     - F21 (window 0.35 ns)
+     - T21 (window 0.20 ns)
+   * - delay buffers of the balance
+     - 513
+     - 1,118
+   * - core_clk skew after the balance, estimate
+     - 0.442 ns
+     - 0.290 ns
+   * - core_clk skew after the stage's repair
+     - 0.442 ns
+     - 0.445 ns
+   * - setup at ss
+     - -0.463 ns, 28 endpoints
+     - -0.470 ns, 30 endpoints
+
+CI's test command (``make test`` in a clean clone of 85d19cd, empty HOME, NUM_THREADS=4, beside
+F21 and T21) ended without error in about 37 minutes: design, bench, coverage, mutants, the pin
+file check and its bad input, the flow through global placement, the early sign-off
+(constrained, exceptions, sdc, placement) and the floorplan check with its bad input.

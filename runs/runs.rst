@@ -1079,3 +1079,14 @@ not reach that figure.
      - 
      - 72,153
      - ``f21_mended_rtl.rst``
+   * - T21
+     - 0790481, F21's placed database, core_clk leaf balance window 0.20 ns (trial edit)
+     - tree stage; skew 0.290 ns after the balance, 0.445 ns after the stage's repair; -0.470 ns, 30 endpoints; stopped
+     - -0.470
+     - -4.8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``f21_mended_rtl.rst``
