@@ -51,7 +51,7 @@ SRAM_LIBS := $(SRAM_CELLS:%=$(VIEWS_DIR)/%.lib)
 FLOW_LIB := flow/setup.tcl flow/lib/platform.tcl flow/lib/flow.tcl flow/lib/checks.tcl flow/lib/stage.tcl
 SDC_FILES := flow/constraints/drr_func.sdc flow/constraints/drr_shift.sdc flow/constraints/drr_ports.sdc flow/constraints/drr_crossings.sdc
 
-.PHONY: drc-map all synth synth-units floorplan global-place place cts global-route route antennas repair fix final views picture ci-flow early signoff picture-merger test check-floorplan check-floorplan-bad eco-set test-source test-flow clean
+.PHONY: drc-map all synth synth-units floorplan global-place place cts global-route route antennas repair fix skew final views picture ci-flow early signoff picture-merger test check-floorplan check-floorplan-bad eco-set test-source test-flow clean
 all: place
 
 # CONTENT STAMPS
@@ -282,14 +282,36 @@ $(BUILD)/5_1_fix.odb: $(STAMPS)/fix
 	done
 	mv -f $@.tmp $@
 
-$(STAMPS)/final: FORCE $(BUILD)/5_1_fix.odb
-	$(call stamp,$(BUILD)/5_1_fix.odb flow/final.tcl $(LATE_INPUTS),$(PHYSICAL_SETTINGS))
+# Capture skew, a timing ECO on the fix stage's routed database in the same sessions: the slow
+# corner's delays the clocks of the registers that miss the setup margin and repairs setup, the
+# fast corner's repairs hold (flow/skew.tcl); reports go to the reports' skew folder under the
+# fix stage's names.
+$(STAMPS)/skew: FORCE $(BUILD)/5_1_fix.odb
+	$(call stamp,$(BUILD)/5_1_fix.odb flow/skew.tcl flow/capture_skew.tcl flow/fix_extract.tcl flow/local_edits.tcl flow/fix_route.tcl flow/route_local.sh flow/fix_report.tcl flow/route_changes.tcl flow/clock_skew.tcl flow/reroute.tcl flow/antenna_buffers.tcl flow/sram_antennas.tcl flow/route_layers.tcl $(LATE_INPUTS),$(PHYSICAL_SETTINGS) $(FIX_CORNERS))
+
+$(BUILD)/5_2_skew.odb: $(STAMPS)/skew
+	@mkdir -p $(LOGS) $(REPORTS)/skew
+	cp -f $(BUILD)/5_1_fix.odb $@.tmp
+	for corner in $(FIX_CORNERS); do \
+	  STAGE=skew FLOW_CORNER=$$corner STAGE_INPUT=$@.tmp STAGE_SDC= CLOCKED_SDC=$(FLOW_SDC) REPORT_DIR=$(REPORTS)/skew \
+	  STAGE_SCRIPTS=flow/skew.tcl STAGE_OUTPUT=$@.$$corner.edited $(OPENROAD) flow/lib/stage.tcl 2>&1 | tee $(LOGS)/skew_$$corner.log; \
+	  FLOW_CORNER=$$corner OPENROAD="$(OPENROAD)" flow/route_local.sh $@.$$corner.edited $@.$$corner.routed $@.$$corner \
+	    $(REPORTS)/skew/fix_$${corner}_drc.rpt $(LOGS)/skew_route_$$corner; \
+	  STAGE=fix_report FLOW_CORNER=$$corner STAGE_INPUT=$@.$$corner.routed STAGE_SDC= CLOCKED_SDC=$(FLOW_SDC) REPORT_DIR=$(REPORTS)/skew \
+	  STAGE_SCRIPTS=flow/fix_report.tcl STAGE_OUTPUT= FIX_DRC=$(REPORTS)/skew/fix_$${corner}_drc.rpt FIX_SPEF=$@.$$corner.spef \
+	  $(OPENROAD) flow/lib/stage.tcl 2>&1 | tee $(LOGS)/skew_report_$$corner.log; \
+	  mv -f $@.$$corner.routed $@.tmp; rm -f $@.$$corner.edited; \
+	done
+	mv -f $@.tmp $@
+
+$(STAMPS)/final: FORCE $(BUILD)/5_2_skew.odb
+	$(call stamp,$(BUILD)/5_2_skew.odb flow/final.tcl $(LATE_INPUTS),$(PHYSICAL_SETTINGS))
 
 # The final stage writes its database itself, ahead of extraction, and final.def and final.v
 # beside it.
 $(BUILD)/final.odb: $(STAMPS)/final
 	@mkdir -p $(LOGS) $(REPORTS)
-	STAGE=final STAGE_INPUT=$(BUILD)/5_1_fix.odb STAGE_SDC= CLOCKED_SDC=$(FLOW_SDC) \
+	STAGE=final STAGE_INPUT=$(BUILD)/5_2_skew.odb STAGE_SDC= CLOCKED_SDC=$(FLOW_SDC) \
 	STAGE_SCRIPTS=flow/final.tcl STAGE_OUTPUT= FINAL_DB=$@.tmp $(OPENROAD) flow/lib/stage.tcl 2>&1 | tee $(LOGS)/final.log
 	mv -f $@.tmp $@
 
@@ -317,6 +339,7 @@ route: $(BUILD)/4_route.odb
 antennas: $(BUILD)/4_2_antennas.odb
 repair: $(BUILD)/5_repair.odb
 fix: $(BUILD)/5_1_fix.odb
+skew: $(BUILD)/5_2_skew.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 
 # HAND-OFF VIEWS
