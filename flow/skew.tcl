@@ -47,9 +47,12 @@ if {$corner eq $slow_corner} {
   puts $report "setup after the repair, estimated: [format %.3f [sta::worst_slack -max]] ns, [sta::endpoint_violation_count max] endpoints"
 } else {
   puts $report "hold before: [format %.3f [sta::worst_slack -min]] ns"
-  repair_timing -hold -hold_margin 0.02
+  # 0.05 ns rather than the fix stage's 0.02: sign-off S8 read -0.005 ns at ff on the input
+  # axi_wdata[0] to the AXI slave's write-data register, where the fix stage's own report after
+  # its route read +0.023 ns.
+  repair_timing -hold -hold_margin 0.05
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 0.02
+  repair_timing -hold -hold_margin 0.05
   set_case_analysis 0 [get_ports scan_en]
   puts $report "hold after, estimated: [format %.3f [sta::worst_slack -min]] ns"
   # Diodes on the slow session's routed result, as in the fix stage's fast session.
