@@ -244,10 +244,133 @@ after its 250 core_clk leaf delays.
      - -0.133 ns (4 buffers removed, 128 resized, 52 swaps)
      - 6, TNS -0.452 ns
    * - T23b: ``unbuffer,sizeup,swap,buffer,clone`` with last gasp
-     - -0.133 ns
-     - 6, TNS -0.452 ns
+     - -0.072 ns (3 buffers removed, 18 inserted, 110 resized, 35 swaps)
+     - 3, TNS -0.140 ns
 
-From -0.432 ns on 69 endpoints, no move sequence gets past -0.133 ns: the worst endpoints are
-``check_distance`` of index group 1 and ``dropped`` of group 2, from ``u_merger.newest_end`` and
-from the core copy of PAGE_SHIFT (``u_config.cfg_page_shift[3]``, through three placement buffers
-of 0.3 to 0.4 ns each), about 25 cells deep. The stage keeps ``sizeup,swap``.
+From -0.432 ns on 69 endpoints, sizing and swaps stop at -0.133 ns, with or without buffer
+removal; buffer and clone moves with the last gasp reach -0.072 ns on 3 endpoints. The worst
+endpoints are ``check_distance`` of index group 1 and ``dropped`` of group 2, from
+``u_merger.newest_end`` and from the core copy of PAGE_SHIFT (``u_config.cfg_page_shift[3]``,
+through three placement buffers of 0.3 to 0.4 ns each), about 25 cells deep. The fix stage keeps
+``sizeup,swap``; the capture-skew stage after it (below) repairs with T23b's sequence.
+
+Fix and final stages
+--------------------
+
+F21's fix stage ran again from the post-route repair's database at d57900d, to the end, and the
+final stage after it. Figures are the stages' own reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - result
+     - run time
+   * - fix, ss
+     - 250 core_clk leaves delayed; setup repair (``sizeup,swap``) to -0.133 ns on its estimate;
+       1,075 instances new, resized or moved (533 diodes, 123 resized drivers and 11 buffers for
+       slew, 43 far clock sinks moved, 32 larger gates); 1,598 nets and 302 reset nets routed
+       again, 0 markers. After the route: setup -0.440 ns on 47 endpoints (TNS -7.76 ns), hold
+       +0.305 ns at ss, 112 pins over their slew limit, 1 over capacitance, 43 antenna nets,
+       core_clk 4.164 to 4.740 ns (0.576 ns)
+     - route 5,542 s
+   * - fix, ff
+     - hold +0.020 ns before; 1 hold buffer and 54 diodes, 55 instances, 45 nets and 303 reset
+       nets routed again, 0 markers; hold +0.023 ns, 17 antenna nets
+     - route 538 s
+   * - final
+     - GDS written; setup -0.247 ns on 16 endpoints on the stage's own report, which loads both
+       corners at once; that report also reads hold -0.634 ns at ss and -0.607 ns at ff on 422
+       endpoints, all on axi_clk to core_clk crossing paths, a figure that the one-corner
+       sessions and sign-off do not show (the global-route stage's both-corner report shows the
+       same); 17 antenna nets
+     -
+
+The setup repair's estimate (-0.133 ns) and the routed result (-0.440 ns) lie 0.31 ns apart;
+the route of 1,900 nets moved the worst endpoints, and the stage did not repair again after it.
+
+Sign-off S8
+-----------
+
+``signoff run signoff/drr.toml -j 7`` on F21's final database (clean clone of d57900d, RTL
+0790481), signoff 1.6d. The machine was replaced while it ran, and its report folder was lost;
+the figures below were read from its console output as the checks ended. Its last checks
+(exceptions, constrained, mutants) and its summary line were not read. Slack fails without a
+pending row, so the run could not end better than SIGNOFF FAIL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, structure, bench, crossings, equiv, coverage, parasitics, grid, corners,
+       placement, gatesim, power, macros, ir
+     - PASS (crossings on the mended FIFO for the first time)
+   * - antenna
+     - OPEN, 17 nets: worst net42459 on met1 (ratio 403.31 against 400), _030101_ (673.92),
+       net44952 (689.41)
+   * - electrical
+     - OPEN: slew over 0.75 ns on 109 pins at ss (worst queue SRAM 2's addr1[5], 2.062 ns), 18 at
+       tt, 4 at ff; capacitance 1 pin, wire55042/X 186.9 fF against 181.3 fF
+   * - slack
+     - FAIL: setup -0.438 ns at ss on 47 endpoints (TNS -7.696 ns), worst
+       ``u_config.cfg_page_shift[1]`` to ``u_index.g_group[1].u_group.check_distance[1]``; hold
+       -0.0047 ns at ff on 1 endpoint, ``axi_wdata[0]`` to
+       ``u_config.u_slave.access_write_data[0]``, in modes func and shift
+
+The capture-skew stage's first run (K1, below) read the same database on the kit's extraction
+before its edits as sign-off did: -0.438 ns on 47 endpoints. The hold miss lies on an input path that the fix stage's fast session had left at +0.023 ns on
+its own report, inside the 0.05 ns that the capture-skew stage's fast session now keeps (fe1fe2b).
+
+Trial T22: a larger setup margin at placement
+---------------------------------------------
+
+T22 ran placement, the tree and the global-route stage of 0790481 with the placement's setup
+margin raised from 0.1 to 0.5 ns (an edit of ``flow/place.tcl`` in the trial's clone only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - T22 (margin 0.5 ns)
+     - F21 (margin 0.1 ns)
+   * - placement, ideal clocks
+     - -0.130 ns, 13 endpoints (12.0 ns: -0.630 ns, 84 endpoints), 52.0%; 2,415 s
+     - -0.175 ns, 11 endpoints (12.0 ns: -0.675 ns, 154)
+   * - tree, after its repair
+     - -0.258 ns, 17 endpoints; hold -0.356 ns at ff
+     - -0.463 ns, 28 endpoints
+   * - global-route stage
+     - -0.611 ns, 67 endpoints, TNS -15.77 ns
+     - -0.673 ns, 44 endpoints, TNS -15.7 ns
+
+T22 gained 0.06 ns at the global route on more endpoints, and was not adopted.
+
+Trial T24 and the capture-skew stage
+------------------------------------
+
+The worst endpoints capture on early core_clk leaves while their launching registers have slack
+to give. T24 (a trial clone) took T23b's repaired database and delayed the clocks of the 30
+worst capturing registers where their launched paths allowed: -0.072 to +0.087 ns on the
+estimate; a second repair reached +0.120 ns, hold +0.255 ns at ss, core_clk 4.238 to 4.736 ns.
+From this, e2b54ff adds a capture-skew stage (``make skew``, ``flow/skew.tcl`` and
+``flow/capture_skew.tcl``) between the fix stage and the final stage: its ss session delays the
+clocks of registers under the 0.25 ns margin on the kit's extraction, where their launched
+paths and the clock's latest register allow, and repairs setup with T23b's sequence; its ff
+session repairs hold (0.05 ns margin from fe1fe2b) and adds diodes. Only the changed nets and
+the reset nets are routed again, as in the fix stage.
+
+Its first run (K1, in a clone with a copy of F21's build folder) read -0.438 ns on 47
+endpoints before its edits, delayed 60 capture clocks (the index groups' ``check_distance``,
+``dropped``, ``read_count`` and ``event_drop``, and ``u_search.lower_any``), and its repair
+reached +0.081 ns on its estimate (27 resized, 17 buffers, 27 swaps): 104 instances changed,
+252 nets and 303 reset nets to route. The machine was replaced in its first route session, and
+nothing of K1 was written; every database of F21 was lost with it.
+
+Run F22: every stage again, with the capture-skew stage
+-------------------------------------------------------
+
+With F21's databases lost, F22 builds every stage from an empty build folder in a clean clone of
+fe1fe2b at 8 threads, through the fix stage (unchanged since d57900d, so F21's figures up to it
+are what F22 is expected to repeat), the capture-skew stage and the final stage. It was running
+when this was written; its figures follow as its stages end.

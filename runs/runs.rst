@@ -1070,13 +1070,13 @@ not reach that figure.
      - ``f16_f18_fix_stage.rst``
    * - F21
      - 0790481, clean clone of 0790481 with an empty build folder, 8 threads
-     - every stage from synthesis; global-route stage -0.673 ns on 44 endpoints at ss on its estimate (placement -0.175 ns, 11 endpoints, ideal clocks); in the route stage when recorded
-     - -0.673
-     - -15.7
+     - every stage to GDS, the fix and final stages of d57900d; global-route stage -0.673 ns on 44 endpoints at ss on its estimate (placement -0.175 ns, 11 endpoints, ideal clocks); fix stage after its route -0.440 ns on 47 endpoints, hold +0.023 ns at ff, 17 antenna nets; database lost with the machine
+     - -0.440
+     - -7.76
      - 154 at placement
-     - +0.089
+     - +0.023
      - 
-     - 
+     - 0
      - 72,153
      - ``f21_mended_rtl.rst``
    * - T21
@@ -1084,6 +1084,72 @@ not reach that figure.
      - tree stage; skew 0.290 ns after the balance, 0.445 ns after the stage's repair; -0.470 ns, 30 endpoints; stopped
      - -0.470
      - -4.8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``f21_mended_rtl.rst``
+   * - T22
+     - 0790481, placement setup margin 0.5 ns (trial edit)
+     - global-route stage; placement -0.130 ns, 13 endpoints; tree -0.258 ns, 17 endpoints; not adopted
+     - -0.611
+     - -15.77
+     - 84 at placement
+     - 
+     - 
+     - 
+     - 
+     - ``f21_mended_rtl.rst``
+   * - T23
+     - 0790481, F21's repaired database, fix stage's setup repair with other move sequences (trial edits)
+     - fix stage's ss session up to its setup repair: sizing and swaps -0.133 ns; with buffer and clone moves and the last gasp -0.072 ns on 3 endpoints (estimate, kit's extraction)
+     - -0.072
+     - -0.140
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``f21_mended_rtl.rst``
+   * - T24
+     - 0790481, T23b's database, 30 capture clocks delayed (trial)
+     - estimate -0.072 to +0.087 ns after the delays, +0.120 ns after a second repair; hold +0.255 ns at ss
+     - +0.120
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``f21_mended_rtl.rst``
+   * - S8
+     - 0790481, F21's final database (d57900d)
+     - sign-off, cut short by the machine's replacement; setup -0.438 ns on 47 endpoints, hold -0.0047 ns at ff on 1; antenna 17 nets, slew 109 pins at ss, capacitance 1 pin; report folder lost
+     - -0.438
+     - -7.696
+     - 
+     - -0.005
+     - 
+     - 
+     - 
+     - ``f21_mended_rtl.rst``
+   * - K1
+     - 0790481, copy of F21's build folder, capture-skew stage of e2b54ff and fe1fe2b
+     - capture-skew stage: 60 capture delays and setup repair, +0.081 ns on the estimate; lost with the machine in its first route session
+     - +0.081
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``f21_mended_rtl.rst``
+   * - F22
+     - 0790481, clean clone of fe1fe2b with an empty build folder, 8 threads
+     - every stage to GDS with the capture-skew stage; running when recorded
+     - 
+     - 
      - 
      - 
      - 

@@ -15,10 +15,13 @@ timing ECO on the routed database.
 
 Figures name their run (records in `runs/`) and the commit they come from. Timing is sign-off's,
 on extracted parasitics with 5% derates, where the run reached sign-off; otherwise the stage is
-named. The RTL changed at 0790481 (five mends, `runs/f21_mended_rtl.rst`). Every layout and
-sign-off figure below is of the RTL before it (665dc03), and no layout of the current RTL has
-reached detailed routing yet (run F21). The bench, mutant and coverage figures are of the
-current RTL where they name a commit from 0790481 on. S7 is the last sign-off (not signed off: SIGNOFF FAIL only because the pending row for
+named. The RTL changed at 0790481 (five mends, `runs/f21_mended_rtl.rst`). Figures marked S8
+are of the current RTL: sign-off run S8 read run F21's final database (clean clone of d57900d)
+and was cut short when the machine was replaced, its report folder lost, so only the figures
+read from its output as its checks ended stand (`runs/f21_mended_rtl.rst`, Sign-off S8). Every
+other layout and sign-off figure below is of the RTL before (665dc03). The bench, mutant and
+coverage figures are of the current RTL where they name a commit from 0790481 on. S7 is the
+last complete sign-off, of the RTL before (not signed off: SIGNOFF FAIL only because the pending row for
 setup had nothing left under it, which is removed since; every other miss lies under a row of
 `signoff/pending`). It reads run F16's final database: S5's build folder (below) with the fix
 stage of d097061 (`runs/f16_f18_fix_stage.rst`, short excerpt `runs/s7_signoff.txt`). S6 read
@@ -35,8 +38,8 @@ database with only the changed nets routed again; F15 ran it to the end for the 
 
 | target | specification | base revision, 12.5 ns | ECO revision, 12.0 ns |
 |---|---|---|---|
-| setup at ss | met | sign-off: met, +0.048 ns (S7, d097061; the fix stage repairs setup on the kit's extraction with a 0.25 ns margin). S6 (54caaae): -0.106 ns, 7 endpoints, TNS -0.40 ns, worst from the merger's newest end into index group 3's slot search. S5 (b4a77b8): -0.216 ns, 22 endpoints, TNS -1.58 ns, worst in the merge loop, `u_ingress.window_before` to `u_merger.table_tail` (S5, b4a77b8). F3's own repair: -0.157 ns, 9 endpoints, TNS -0.70 ns, worst from the merger's newest end into index group 3's slot search (S4, 644eb32). Before the post-route repair: -0.383 ns, 74 endpoints (S3). S1 (RTL c9639ee): -0.870 ns, 581 endpoints, merge loop worst. R7 (b5c0ece): -1.743 ns, 1,772 endpoints. At placement with ideal clocks: -0.054 ns, 1 endpoint (F3); the merge loop meets 12.0 ns by 1.067 ns (P12, f02a48c) | not started. S7 at 12.0 ns (`make eco-set`): -0.452 ns, TNS -38.45 ns, 259 endpoints, 1,944 instances on their worst paths against a budget of 1,906. S6: -0.606 ns, 314 endpoints, 2,277 instances. ECO round 1 on S6's database (E12): -0.606 to -0.277 ns on its estimate with 374 instances, route unfinished |
-| hold, every corner | 0.05 ns uncertainty | sign-off: +0.051 ns worst (ff), +0.135 ns at tt, +0.308 ns at ss, met in every mode and corner (S7). S6 +0.038 ns. S5: +0.021 ns at ff, +0.094 ns at tt, +0.287 ns at ss, met in every mode and corner (S5). S4 +0.023 ns. S3 +0.036 ns, S1 +0.032 ns; R7 -0.704 ns | not started |
+| setup at ss | met | current RTL: -0.438 ns on 47 endpoints, TNS -7.696 ns, worst `u_config.cfg_page_shift[1]` to index group 1's `check_distance[1]` (S8, d57900d, F21 with the fix stage; no capture-skew stage). RTL before: met, +0.048 ns (S7, d097061; the fix stage repairs setup on the kit's extraction with a 0.25 ns margin). S6 (54caaae): -0.106 ns, 7 endpoints, TNS -0.40 ns, worst from the merger's newest end into index group 3's slot search. S5 (b4a77b8): -0.216 ns, 22 endpoints, TNS -1.58 ns, worst in the merge loop, `u_ingress.window_before` to `u_merger.table_tail` (S5, b4a77b8). F3's own repair: -0.157 ns, 9 endpoints, TNS -0.70 ns, worst from the merger's newest end into index group 3's slot search (S4, 644eb32). Before the post-route repair: -0.383 ns, 74 endpoints (S3). S1 (RTL c9639ee): -0.870 ns, 581 endpoints, merge loop worst. R7 (b5c0ece): -1.743 ns, 1,772 endpoints. At placement with ideal clocks: -0.054 ns, 1 endpoint (F3); the merge loop meets 12.0 ns by 1.067 ns (P12, f02a48c) | not started. S7 at 12.0 ns (`make eco-set`): -0.452 ns, TNS -38.45 ns, 259 endpoints, 1,944 instances on their worst paths against a budget of 1,906. S6: -0.606 ns, 314 endpoints, 2,277 instances. ECO round 1 on S6's database (E12): -0.606 to -0.277 ns on its estimate with 374 instances, route unfinished |
+| hold, every corner | 0.05 ns uncertainty | current RTL: -0.0047 ns at ff on 1 endpoint, `axi_wdata[0]` to the AXI slave's write-data register, in both modes (S8, d57900d). RTL before: +0.051 ns worst (ff), +0.135 ns at tt, +0.308 ns at ss, met in every mode and corner (S7). S6 +0.038 ns. S5: +0.021 ns at ff, +0.094 ns at tt, +0.287 ns at ss, met in every mode and corner (S5). S4 +0.023 ns. S3 +0.036 ns, S1 +0.032 ns; R7 -0.704 ns | not started |
 | core_clk skew | at most 0.50 ns at ss (plan) | clock check on F16's final database (d097061): passes in both modes at ss and ff, core_clk 0.469 ns at ss (4.198 to 4.667 ns), axi_clk 0.303 ns, ts_clk 0.211 ns; the check reads the flow's extraction, and sign-off's figure on the kit's extraction is 0.549 ns, over the plan's target (S7). F15 (54caaae): core_clk 0.451 ns, axi_clk 0.774 ns, fails. S5's: 0.614 ns at ss (4.047 to 4.661 ns), fails; sign-off's figure 0.615 ns. S4 0.586 ns, S3 0.697 ns, S1 0.713 ns, R7 1.65 ns. Trial R2 (three rounds of the repair's skew step): 0.461 ns on the step's parasitics, 0.581 ns after the fresh route | frozen with the base |
 | clock tree, sign-off | clock-pin slew 150 ps at tt, port registers within 0.5 ns | no pin over 150 ps, port registers within their window, 0.374 ns (S7). S6 the same. S5: 10 pins over 150 ps, worst 266.2 ps, all on one leaf net routed on met1 and met2; port registers within the window, 0.405 ns (S5). S4 10 pins, worst 288.9 ps; S1 31 pins; R7 135 pins | frozen with the base |
 | link rate, sustained | 1000 words per 1000 cycles | 1000 (sign-off bench `workload`, `make test` on 85d19cd, RTL 0790481); 1000 in S5 (RTL 665dc03) | same RTL |
@@ -44,14 +47,14 @@ database with only the changed nets routed again; F15 ran it to the end for the 
 | request latency | at most 11 cycles | 11 (sign-off bench `latency`, 85d19cd); 11 in S5 | same RTL |
 | open-window table | 8 to 16 entries | 8 windows in 8 places (merge run capacity case, cdd2796) | same RTL |
 | die outline | frozen at RTL freeze, at most 5,679,000 um2 | 2911.80 x 1950.24 um (5,678,709 um2), 45.95% starting utilization (R8) | same outline |
-| size | 74,000 cells (locked ceiling) | 72,194 cells in sign-off's count, 94,577 placed with the tree, buffers and taps, 54.9% utilization (S4); 72,202 in synthesis (F3, P12) | not started |
+| size | 74,000 cells (locked ceiling) | current RTL: passes (S8; 72,153 cells in synthesis, F21). RTL before: 72,194 cells in sign-off's count, 94,577 placed with the tree, buffers and taps, 54.9% utilization (S4); 72,202 in synthesis (F3, P12) | not started |
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (sign-off mutants check, `make test` on 85d19cd); 26 of 30, 20 of 20 in S5 | same RTL |
 | line and branch coverage | 90% | 100% of lines, 99.4% of branches (`make test` on 85d19cd, and S5) | same RTL |
 | routing | no overflow, no violation | DRC and LVS pass at sign-off (S7, S6, S5, S4); the fix stage's local routes reached 0 violations, the slow session's in 10 iterations and 2,500 s (F16); the fix stage's local routes reached 0 violations, the slow session's in 9 iterations and 1,320 s (F15); the post-route repair's fresh route reached 0 violations after 22 iterations (F3); the route stage's detailed route reached 0 after 23 iterations in 68 minutes (F3). F2 without the west mouths' blockages: 985 violations after 16 iterations, ended unfinished. Layers: 67.4% of the wire on met1 and met2, 5.6% on met4 (S5) | not started |
-| antennas | no violation | 28 nets (S7); 32 nets (S6, fix stage's diodes); 403 nets (S5); 385 (S4); 452 before the post-route repair (S3); S1 520, R7 540 | not started |
-| slew and capacitance | Liberty's and 0.75 ns | 223 pins over in slew at ss, 13 at tt, 5 at ff; 1 over capacitance, 34.9 fF (S7). S6: 226 pins over in slew at ss, 13 at tt, 5 at ff; 1 over capacitance, 34.9 fF. S5: 221 pins over in slew at ss, 13 at tt, 5 at ff; 1 over capacitance, 34.9 fF on queue SRAM 0's dout1[5] (S5). S4 with scan_en held in the repair: 880, 96 and 46 (660 of those at ss on the scan-enable network) and 1 at 32.67 fF; S3 844 and none; S1 1,167 and 6 | not started |
-| static IR drop | 3% per rail, each SRAM at 3 mW | 0.51% (9.23 mV, S7). 0.51% (9.18 mV, S5). S4 0.51%, S1 0.58% | not started |
-| power on the workload | | 145.63 mW at tt (S7). 145.66 mW (S6). 145.10 mW (S5). S4 145.11 mW, S1 156.55 mW | not started |
+| antennas | no violation | current RTL: 17 nets, worst net42459 on met1 at 403.31 against 400 (S8, d57900d). RTL before: 28 nets (S7); 32 nets (S6, fix stage's diodes); 403 nets (S5); 385 (S4); 452 before the post-route repair (S3); S1 520, R7 540 | not started |
+| slew and capacitance | Liberty's and 0.75 ns | current RTL: 109 pins over in slew at ss (worst queue SRAM 2's addr1[5], 2.062 ns), 18 at tt, 4 at ff; 1 over capacitance, wire55042/X 186.9 fF against 181.3 fF (S8, d57900d). RTL before: 223 pins over in slew at ss, 13 at tt, 5 at ff; 1 over capacitance, 34.9 fF (S7). S6: 226 pins over in slew at ss, 13 at tt, 5 at ff; 1 over capacitance, 34.9 fF. S5: 221 pins over in slew at ss, 13 at tt, 5 at ff; 1 over capacitance, 34.9 fF on queue SRAM 0's dout1[5] (S5). S4 with scan_en held in the repair: 880, 96 and 46 (660 of those at ss on the scan-enable network) and 1 at 32.67 fF; S3 844 and none; S1 1,167 and 6 | not started |
+| static IR drop | 3% per rail, each SRAM at 3 mW | current RTL: passes, figure not kept (S8). RTL before: 0.51% (9.23 mV, S7). 0.51% (9.18 mV, S5). S4 0.51%, S1 0.58% | not started |
+| power on the workload | | current RTL: passes, figure not kept (S8). RTL before: 145.63 mW at tt (S7). 145.66 mW (S6). 145.10 mW (S5). S4 145.11 mW, S1 156.55 mW | not started |
 | change budget | at most 2% of instances | | not started (the check fails on its bad input, `make eco-budget-bad`) |
 
 ## Status
@@ -72,13 +75,23 @@ note states the mended behaviour (when a fragment has started, when the links fo
 write or an AXI reset, the PAGE_SHIFT that decodes a command, and when `trig_ready` falls after a
 core reset) and closes nine further gaps.
 
-Open for the current RTL: its layout and sign-off. Run F21 builds every stage from an empty
-build folder in a clean clone of 0790481 at 8 threads. Its global-route stage misses 12.5 ns by
-0.673 ns on 44 endpoints at ss on the estimate, where F3 (RTL 665dc03) missed by 0.003 ns on one,
-on the known path from the merger's newest end into an index group's slot search, which no mend
-touches. F21 was in its route stage when this was written; its later figures are in its record.
-Sign-off's crossing check, which reads the final database, has not run on the mended FIFO.
-Until a sign-off of the current RTL exists, the figures below are S7's, of the RTL before.
+Open for the current RTL: setup and hold at sign-off, and so its sign-off. Run F21 built every
+stage from an empty build folder in a clean clone of 0790481 at 8 threads, with the fix stage
+and the final stage of d57900d. Sign-off S8 on its final database (`runs/f21_mended_rtl.rst`)
+reads setup -0.438 ns on 47 endpoints at ss, worst from the core copy of PAGE_SHIFT and from the
+merger's newest end into the index groups' slot search (a path that no mend touches), and hold
+-0.0047 ns at ff on one input path (`axi_wdata[0]`); crossings, the benches, equivalence,
+coverage, power and IR drop pass, and antenna (17 nets), slew (109 pins at ss) and capacitance
+(1 pin) stay open. S8 was cut short by the machine's replacement, and its last checks and its
+verdict were not read. From trials T23 and T24 on F21's database, e2b54ff and fe1fe2b add a
+capture-skew stage (`make skew`) after the fix stage: it delays the clocks of capturing
+registers that miss the 0.25 ns margin where their launched paths allow, repairs setup with
+buffer and clone moves, and repairs hold at ff with a 0.05 ns margin. Its first run (K1) reached
++0.081 ns on its estimate before its route, and was lost with the machine in that route, with
+every database of F21. Run F22 builds every stage again, the capture-skew stage included, from
+an empty build folder in a clean clone of fe1fe2b at 8 threads; no routed figure of the
+capture-skew stage exists yet. Until a sign-off of the current RTL passes setup and hold, the
+closing figures of the RTL before (S7) are the last met ones.
 
 The base revision of the RTL before the mends met timing at 12.5 ns at sign-off but did not pass
 it. Its last sign-off (S7, commit d097061, on run
@@ -468,7 +481,7 @@ the sky130hd platform files of OpenROAD-flow-scripts in `$FLOW_HOME`, and the si
 | `make signoff-eco` | the ECO database, its hand-off views, `signoff run signoff/drr_eco.toml`, the change budget and the scan and clock checks on it |
 | `make views`, `make eco-views` | hand-off views of the base and the ECO revision: GDS, LEF, netlist, Liberty and SPEF at ss, tt and ff, SDC for each mode |
 | `make eco-budget-bad` | the change budget check on a database with 3% of its cells resized, which must fail |
-| `make global-route`, `make route`, `make antennas`, `make repair`, `make fix` | global routing with hold repaired one corner at a time; larger gates at antenna sinks with a fresh global route, jumpers and detailed routing; an antenna report on the routed database; the post-route repair on extracted parasitics, one corner a session, with one routing pass; the fix stage, whose edits (skew delays, sizing, clock leaves on met3 and met4, antenna diodes and gates, hold) route only the changed nets, in route sessions of their own with the router capped at 40 iterations (not yet run to the end) |
+| `make global-route`, `make route`, `make antennas`, `make repair`, `make fix`, `make skew` | global routing with hold repaired one corner at a time; larger gates at antenna sinks with a fresh global route, jumpers and detailed routing; an antenna report on the routed database; the post-route repair on extracted parasitics, one corner a session, with one routing pass; the fix stage, whose edits (skew delays, sizing, clock leaves on met3 and met4, antenna diodes and gates, hold) route only the changed nets, in route sessions of their own with the router capped at 40 iterations (run to the end in F21); the capture-skew stage, which delays the clocks of capturing registers under the setup margin where their launched paths allow, repairs setup again, repairs hold at ff and adds diodes, with the same local routes (its route not yet run to the end) |
 | `make eco-set` | the endpoints that would fail at 12.0 ns on sign-off's slow-corner parasitics, and the instances on their paths against 2% |
 | `make picture` | `runs/layout.png` from the final database |
 | `make picture-merger` | the merge loop's and the page index's registers over the macros, from the placed database |
