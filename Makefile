@@ -188,7 +188,7 @@ $(VIEWS_DIR)/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef fl
 	mv -f $@.tmp $@
 
 $(STAMPS)/cts: FORCE $(BUILD)/2_place.odb
-	$(call stamp,$(BUILD)/2_place.odb flow/cts.tcl flow/divider_join.tcl flow/clock_balance.tcl $(LATE_INPUTS),$(PHYSICAL_SETTINGS))
+	$(call stamp,$(BUILD)/2_place.odb flow/cts.tcl flow/divider_join.tcl flow/clock_balance.tcl flow/clock_skew.tcl flow/capture_skew.tcl $(LATE_INPUTS),$(PHYSICAL_SETTINGS))
 
 $(BUILD)/3_cts.odb: $(STAMPS)/cts
 	@mkdir -p $(LOGS) $(REPORTS)

@@ -310,6 +310,19 @@ estimate_parasitics -placement
 report_stage cts_tree
 report_clock_tree cts_tree
 
+# CAPTURE DELAYS
+# Registers that capture under the 0.25 ns margin get a clkbuf_2 ahead of their clock pin where
+# the paths that they launch allow, as the capture-skew stage does after routing
+# (capture_delays in flow/capture_skew.tcl). On F22's placement of RTL 0790481 the 60 delays
+# went to the index groups' distance and drop registers, and trial T25 read -0.331 ns after the
+# tree stage's repair against -0.463 ns without them (F22), and -0.429 ns on 53 endpoints (TNS
+# -10.0 ns) against -0.673 ns on 44 (TNS -15.7 ns, F21) at the global-route stage's end.
+source flow/clock_skew.tcl
+source flow/capture_skew.tcl
+puts "cts: [capture_delays core_clk $slow_corner 0.25 60] capture delays"
+estimate_parasitics -placement
+report_stage cts_capture
+
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 
