@@ -370,7 +370,44 @@ nothing of K1 was written; every database of F21 was lost with it.
 Run F22: every stage again, with the capture-skew stage
 -------------------------------------------------------
 
-With F21's databases lost, F22 builds every stage from an empty build folder in a clean clone of
-fe1fe2b at 8 threads, through the fix stage (unchanged since d57900d, so F21's figures up to it
-are what F22 is expected to repeat), the capture-skew stage and the final stage. It was running
-when this was written; its figures follow as its stages end.
+With F21's databases lost, F22 built every stage from an empty build folder in a clean clone of
+fe1fe2b at 8 threads. Up to the global-route stage it repeated F21 figure for figure: placement
+-0.175 ns on 11 endpoints (154 at 12.0 ns), 52.0%; tree -0.463 ns on 28 endpoints; global-route
+stage -0.673 ns on 44 endpoints, TNS -15.706 ns, hold +0.302 ns at ss. On this machine its
+stages ran no faster than F21's: placement 4,144 s, tree 1,810 s, global route 1,016 s and its
+setup repair 2,908 s, hold sessions 1,498 s, 40 s, 101 s and 38 s. At that pace the flow from
+synthesis to the final stage takes about ten hours at 8 threads. F22 was stopped in its route
+stage, since c7c0584 (below) changes the tree stage.
+
+Trial T25 and run F23: capture delays at the tree stage
+-------------------------------------------------------
+
+The capture-skew stage moves the worst endpoints' clocks only after routing, when every stage
+before it has repaired around them. T25 ran the tree stage and the global-route stage from F22's
+placed database with the same capture delays (``capture_delays core_clk`` at ss, 0.25 ns
+margin, up to 60) after the leaf balance and before the tree stage's repair (a trial edit of
+``flow/cts.tcl``). The 60 delays went to the index groups' distance and drop registers; the
+crossbar lanes' ``remaining`` registers, worst before the repair at -3.2 ns, were left since
+their clocks arrive within 0.2 ns of the latest register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - T25 (capture delays)
+     - F22 (as F21)
+   * - tree, after its repair
+     - -0.331 ns, 26 endpoints, TNS -2.683 ns; hold -0.356 ns at ff; core_clk 0.442 ns
+     - -0.463 ns, 28 endpoints, TNS -4.675 ns; hold -0.356 ns at ff; core_clk 0.442 ns
+   * - global route, after its setup repair
+     - -0.511 ns, 48 endpoints, TNS -11.35 ns
+     - -0.674 ns, 49 endpoints, TNS -17.11 ns
+   * - global-route stage's end (ss session)
+     - -0.429 ns, 53 endpoints, TNS -10.01 ns; hold +0.309 ns at ss, +0.090 ns at ff; core_clk
+       0.476 ns
+     - -0.673 ns, 44 endpoints, TNS -15.71 ns; hold +0.302 ns at ss
+
+c7c0584 adopts the delays in the tree stage. Run F23 builds that commit from F22's placed
+database (placement's inputs are unchanged, so its stamps hold) in a clean clone at 8 threads,
+to the final stage; T25 goes on in its own clone to the final stage as well, ahead of F23, for
+its figures. Both were running when this was written.

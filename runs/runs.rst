@@ -1147,7 +1147,29 @@ not reach that figure.
      - ``f21_mended_rtl.rst``
    * - F22
      - 0790481, clean clone of fe1fe2b with an empty build folder, 8 threads
-     - every stage to GDS with the capture-skew stage; running when recorded
+     - global-route stage, equal to F21's in every figure; stopped in the route stage when c7c0584 changed the tree stage
+     - -0.673
+     - -15.706
+     - 154 at placement
+     - +0.302 at ss
+     - 
+     - 
+     - 
+     - ``f21_mended_rtl.rst``
+   * - T25
+     - 0790481, F22's placed database, capture delays at the tree stage (trial edit, adopted in c7c0584)
+     - global-route stage: -0.429 ns on 53 endpoints (F22 -0.673 on 44); tree -0.331 ns on 26; going on to the final stage
+     - -0.429
+     - -10.01
+     - 
+     - +0.090
+     - 
+     - 
+     - 
+     - ``f21_mended_rtl.rst``
+   * - F23
+     - 0790481, clean clone of c7c0584 with F22's placed database, 8 threads
+     - every stage from the tree to GDS with capture delays at the tree stage and the capture-skew stage; running when recorded
      - 
      - 
      - 

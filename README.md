@@ -88,9 +88,13 @@ capture-skew stage (`make skew`) after the fix stage: it delays the clocks of ca
 registers that miss the 0.25 ns margin where their launched paths allow, repairs setup with
 buffer and clone moves, and repairs hold at ff with a 0.05 ns margin. Its first run (K1) reached
 +0.081 ns on its estimate before its route, and was lost with the machine in that route, with
-every database of F21. Run F22 builds every stage again, the capture-skew stage included, from
-an empty build folder in a clean clone of fe1fe2b at 8 threads; no routed figure of the
-capture-skew stage exists yet. Until a sign-off of the current RTL passes setup and hold, the
+every database of F21. Run F22 built every stage again from an empty build folder in a clean
+clone of fe1fe2b at 8 threads and repeated F21's figures up to the global-route stage (-0.673 ns
+on 44 endpoints); at its pace on this machine the whole flow takes about ten hours. Trial T25
+made the same capture delays at the tree stage, before its repair, and the global-route stage
+then ended at -0.429 ns on 53 endpoints, TNS -10.0 ns (F22 -15.7 ns); c7c0584 adopts them, and
+run F23 builds that commit from F22's placed database to the final stage. No routed figure of
+the capture delays or of the capture-skew stage exists yet. Until a sign-off of the current RTL passes setup and hold, the
 closing figures of the RTL before (S7) are the last met ones.
 
 The base revision of the RTL before the mends met timing at 12.5 ns at sign-off but did not pass
