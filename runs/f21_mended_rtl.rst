@@ -409,5 +409,19 @@ their clocks arrive within 0.2 ns of the latest register.
 
 c7c0584 adopts the delays in the tree stage. Run F23 builds that commit from F22's placed
 database (placement's inputs are unchanged, so its stamps hold) in a clean clone at 8 threads,
-to the final stage; T25 goes on in its own clone to the final stage as well, ahead of F23, for
-its figures. Both were running when this was written.
+to the final stage. Its tree and global-route stages gave T25's figures exactly (-0.331 ns after
+the tree, -0.429 ns on 53 endpoints at the global-route stage's end), as the trial edit differs
+from c7c0584 only in its comment. T25 went on in its own clone, ahead of F23, to the final stage.
+
+T25's route stage reached 0 markers after 19 iterations (103,004 after the first, then 68,890,
+66,759, 18,266, 5,837 ... 18, 18, 18, 2, 2, 0) in 9,911 s, beside F23's and CI's runs. Its
+reports on the global route's estimate: setup -0.404 ns on 39 endpoints (TNS -7.31 ns) after
+the stage's setup repair, where F21's stayed at -0.689 ns on 63; hold -0.719 ns at ff before the
+post-route repair (F21 -0.682 ns); core_clk 0.495 ns at ss; 446 antenna nets (F21 440). When
+this was written T25 was in its post-route repair and F23 in its route stage (68,890 markers
+after the second iteration, as T25); neither has an extracted or sign-off figure.
+
+CI's test command on 70b7f47 (clean clone, empty HOME, ``.ci/run`` at NUM_THREADS=4, beside T25
+and F23) ended with exit 0 in about 51 minutes: design, bench, coverage and mutants pass, the pin
+file check and its bad input, the flow through global placement, the early sign-off
+(exceptions, constrained, sdc, placement) and the floorplan check with its bad input.

@@ -1158,7 +1158,7 @@ not reach that figure.
      - ``f21_mended_rtl.rst``
    * - T25
      - 0790481, F22's placed database, capture delays at the tree stage (trial edit, adopted in c7c0584)
-     - global-route stage: -0.429 ns on 53 endpoints (F22 -0.673 on 44); tree -0.331 ns on 26; going on to the final stage
+     - route stage: 0 markers after 19 iterations, setup -0.404 ns on 39 endpoints on the global route's estimate (F21 -0.689 on 63); global-route stage -0.429 ns on 53 (F22 -0.673 on 44); tree -0.331 ns on 26; in its post-route repair when recorded
      - -0.429
      - -10.01
      - 
@@ -1169,7 +1169,7 @@ not reach that figure.
      - ``f21_mended_rtl.rst``
    * - F23
      - 0790481, clean clone of c7c0584 with F22's placed database, 8 threads
-     - every stage from the tree to GDS with capture delays at the tree stage and the capture-skew stage; running when recorded
+     - every stage from the tree to GDS with capture delays at the tree stage and the capture-skew stage; tree and global-route stages equal to T25's; in its route stage when recorded
      - 
      - 
      - 

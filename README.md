@@ -93,8 +93,11 @@ clone of fe1fe2b at 8 threads and repeated F21's figures up to the global-route 
 on 44 endpoints); at its pace on this machine the whole flow takes about ten hours. Trial T25
 made the same capture delays at the tree stage, before its repair, and the global-route stage
 then ended at -0.429 ns on 53 endpoints, TNS -10.0 ns (F22 -15.7 ns); c7c0584 adopts them, and
-run F23 builds that commit from F22's placed database to the final stage. No routed figure of
-the capture delays or of the capture-skew stage exists yet. Until a sign-off of the current RTL passes setup and hold, the
+run F23 builds that commit from F22's placed database to the final stage (equal to T25 through
+the global-route stage). T25's route stage reached 0 markers with setup -0.404 ns on 39
+endpoints on the global route's estimate, where F21's read -0.689 ns on 63. No extracted or
+sign-off figure of the capture delays, and no routed figure of the capture-skew stage, exists
+yet. CI's test command passed by hand on 70b7f47 (`runs/f21_mended_rtl.rst`). Until a sign-off of the current RTL passes setup and hold, the
 closing figures of the RTL before (S7) are the last met ones.
 
 The base revision of the RTL before the mends met timing at 12.5 ns at sign-off but did not pass
