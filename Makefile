@@ -21,6 +21,9 @@ ENTRY_MODULES := drr_top drr_window_merger drr_page_index
 
 # SETTINGS
 NUM_THREADS ?= 8
+# Detailed routing of the whole block is the flow's longest multi-threaded step and scales past
+# eight threads, so the route stage alone runs at ROUTE_THREADS.
+ROUTE_THREADS ?= 12
 WINDOW_ENTRIES ?= 8
 PERIOD ?= 12.5
 # ABC maps for delay against this target without wires, and recovers area on every path that
@@ -51,7 +54,7 @@ SRAM_LIBS := $(SRAM_CELLS:%=$(VIEWS_DIR)/%.lib)
 FLOW_LIB := flow/setup.tcl flow/lib/platform.tcl flow/lib/flow.tcl flow/lib/checks.tcl flow/lib/stage.tcl
 SDC_FILES := flow/constraints/drr_func.sdc flow/constraints/drr_shift.sdc flow/constraints/drr_ports.sdc flow/constraints/drr_crossings.sdc
 
-.PHONY: drc-map all synth synth-units floorplan global-place place cts global-route route antennas repair fix skew final views picture ci-flow early signoff picture-merger test check-floorplan check-floorplan-bad eco-set test-source test-flow clean
+.PHONY: drc-map all synth synth-units floorplan global-place place cts global-route route antennas fix final views picture ci-flow early signoff picture-merger test check-floorplan check-floorplan-bad eco-set test-source test-flow clean
 all: place
 
 # CONTENT STAMPS
@@ -140,6 +143,7 @@ PLACE_SCRIPTS := flow/place.tcl
 PLACE_INPUTS := $(PLACE_SCRIPTS) flow/scan.tcl
 PHYSICAL_INPUTS = $(FLOW_LIB) $(SRAM_LIBS) $(FAST_LIB) $(SLOW_LIB)
 PHYSICAL_SETTINGS = NUM_THREADS=$(NUM_THREADS) PERIOD=$(PERIOD) $(FLOW_SDC)
+ROUTE_SETTINGS = NUM_THREADS=$(ROUTE_THREADS) PERIOD=$(PERIOD) $(FLOW_SDC)
 
 # The floorplan does no timing, so a change of constraints starts again at placement.
 $(STAMPS)/floorplan: FORCE $(BUILD)/synth.v $(FLOORPLAN_INPUTS)
@@ -216,11 +220,11 @@ $(BUILD)/4_1_global_route.odb: $(STAMPS)/global_route
 	mv -f $@.tmp $@
 
 $(STAMPS)/route: FORCE $(BUILD)/4_1_global_route.odb $(SRAM_LEFS)
-	$(call stamp,$(BUILD)/4_1_global_route.odb flow/route.tcl flow/clock_skew.tcl flow/sram_antennas.tcl flow/antenna_buffers.tcl flow/route_layers.tcl $(SRAM_LEFS) $(LATE_INPUTS),$(PHYSICAL_SETTINGS))
+	$(call stamp,$(BUILD)/4_1_global_route.odb flow/route.tcl flow/clock_skew.tcl flow/sram_antennas.tcl flow/antenna_buffers.tcl flow/route_layers.tcl $(SRAM_LEFS) $(LATE_INPUTS),$(ROUTE_SETTINGS))
 
 $(BUILD)/4_route.odb: $(STAMPS)/route
 	@mkdir -p $(LOGS) $(REPORTS)
-	STAGE=route STAGE_INPUT=$(BUILD)/4_1_global_route.odb STAGE_SDC= CLOCKED_SDC=$(FLOW_SDC) \
+	NUM_THREADS=$(ROUTE_THREADS) STAGE=route STAGE_INPUT=$(BUILD)/4_1_global_route.odb STAGE_SDC= CLOCKED_SDC=$(FLOW_SDC) \
 	STAGE_SCRIPTS=flow/route.tcl STAGE_OUTPUT=$@.tmp $(OPENROAD) flow/lib/stage.tcl 2>&1 | tee $(LOGS)/route.log
 	mv -f $@.tmp $@
 
@@ -235,45 +239,27 @@ $(BUILD)/4_2_antennas.odb: $(STAMPS)/antennas
 	STAGE_SCRIPTS=flow/antennas.tcl STAGE_OUTPUT=$@.tmp $(OPENROAD) flow/lib/stage.tcl 2>&1 | tee $(LOGS)/antennas.log
 	mv -f $@.tmp $@
 
-# Post-route repair on extracted wires, one session for each corner: the fast corner's session
-# repairs hold and leaves its nets unrouted, and the slow corner's session balances core_clk's
-# leaves, repairs slew, capacitance, setup and hold, gives the gates over the antenna ratio
-# larger ones and routes the block again.
-REPAIR_CORNERS := ff_n40C_1v95 ss_100C_1v60
-
-$(STAMPS)/repair: FORCE $(BUILD)/4_2_antennas.odb
-	$(call stamp,$(BUILD)/4_2_antennas.odb flow/repair.tcl flow/route_changes.tcl flow/clock_skew.tcl flow/reroute.tcl flow/antenna_buffers.tcl flow/sram_antennas.tcl flow/route_layers.tcl $(LATE_INPUTS),$(PHYSICAL_SETTINGS) $(REPAIR_CORNERS))
-
-$(BUILD)/5_repair.odb: $(STAMPS)/repair
-	@mkdir -p $(LOGS) $(REPORTS)
-	cp -f $(BUILD)/4_2_antennas.odb $@.tmp
-	for corner in $(REPAIR_CORNERS); do \
-	  STAGE=repair FLOW_CORNER=$$corner STAGE_INPUT=$@.tmp STAGE_SDC= CLOCKED_SDC=$(FLOW_SDC) \
-	  STAGE_SCRIPTS=flow/repair.tcl STAGE_OUTPUT=$@.$$corner.tmp $(OPENROAD) flow/lib/stage.tcl 2>&1 | tee $(LOGS)/repair_$$corner.log; \
-	  mv -f $@.$$corner.tmp $@.tmp; \
-	done
-	mv -f $@.tmp $@
-
-# Post-route fix on extracted wires, one corner at a time, each routing only the nets that it
-# changed: the slow corner's session delays core_clk's early leaves, resizes for setup, repairs
+# Post-route fix on extracted wires of the route stage's database, one corner at a time, each
+# routing only the nets that it changed: the slow corner's session delays core_clk's early
+# leaves, delays the clocks of registers that miss the setup margin, repairs setup, repairs
 # slew and capacitance, moves slow clock leaves to the upper layers and puts diodes or larger
 # gates at the antenna sinks; the fast corner's session repairs hold. For each corner,
 # flow/fix.tcl edits and writes the edited database, flow/route_local.sh routes it in sessions
-# of flow/fix_route.tcl, and flow/fix_report.tcl reports on the result.
+# of flow/fix_route.tcl at ROUTE_THREADS, and flow/fix_report.tcl reports on the result.
 FIX_CORNERS := ss_100C_1v60 ff_n40C_1v95
 # 1 runs the slow session's repair_design (flow/fix.tcl says why it is off).
 FIX_SLEW_REPAIR ?= 0
 
-$(STAMPS)/fix: FORCE $(BUILD)/5_repair.odb
-	$(call stamp,$(BUILD)/5_repair.odb flow/fix.tcl flow/fix_extract.tcl flow/local_edits.tcl flow/fix_route.tcl flow/route_local.sh flow/fix_report.tcl flow/route_changes.tcl flow/clock_skew.tcl flow/reroute.tcl flow/antenna_buffers.tcl flow/sram_antennas.tcl flow/route_layers.tcl $(LATE_INPUTS),$(PHYSICAL_SETTINGS) $(FIX_CORNERS) FIX_SLEW_REPAIR=$(FIX_SLEW_REPAIR))
+$(STAMPS)/fix: FORCE $(BUILD)/4_2_antennas.odb
+	$(call stamp,$(BUILD)/4_2_antennas.odb flow/fix.tcl flow/capture_skew.tcl flow/fix_extract.tcl flow/local_edits.tcl flow/fix_route.tcl flow/route_local.sh flow/fix_report.tcl flow/route_changes.tcl flow/clock_skew.tcl flow/reroute.tcl flow/antenna_buffers.tcl flow/sram_antennas.tcl flow/route_layers.tcl $(LATE_INPUTS),$(PHYSICAL_SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS) $(FIX_CORNERS) FIX_SLEW_REPAIR=$(FIX_SLEW_REPAIR))
 
 $(BUILD)/5_1_fix.odb: $(STAMPS)/fix
 	@mkdir -p $(LOGS) $(REPORTS)
-	cp -f $(BUILD)/5_repair.odb $@.tmp
+	cp -f $(BUILD)/4_2_antennas.odb $@.tmp
 	for corner in $(FIX_CORNERS); do \
 	  STAGE=fix FLOW_CORNER=$$corner STAGE_INPUT=$@.tmp STAGE_SDC= CLOCKED_SDC=$(FLOW_SDC) FIX_SLEW_REPAIR=$(FIX_SLEW_REPAIR) \
 	  STAGE_SCRIPTS=flow/fix.tcl STAGE_OUTPUT=$@.$$corner.edited $(OPENROAD) flow/lib/stage.tcl 2>&1 | tee $(LOGS)/fix_$$corner.log; \
-	  FLOW_CORNER=$$corner OPENROAD="$(OPENROAD)" flow/route_local.sh $@.$$corner.edited $@.$$corner.routed $@.$$corner \
+	  NUM_THREADS=$(ROUTE_THREADS) FLOW_CORNER=$$corner OPENROAD="$(OPENROAD)" flow/route_local.sh $@.$$corner.edited $@.$$corner.routed $@.$$corner \
 	    $(REPORTS)/fix_$${corner}_drc.rpt $(LOGS)/fix_route_$$corner; \
 	  STAGE=fix_report FLOW_CORNER=$$corner STAGE_INPUT=$@.$$corner.routed STAGE_SDC= CLOCKED_SDC=$(FLOW_SDC) \
 	  STAGE_SCRIPTS=flow/fix_report.tcl STAGE_OUTPUT= FIX_DRC=$(REPORTS)/fix_$${corner}_drc.rpt FIX_SPEF=$@.$$corner.spef \
@@ -282,36 +268,14 @@ $(BUILD)/5_1_fix.odb: $(STAMPS)/fix
 	done
 	mv -f $@.tmp $@
 
-# Capture skew, a timing ECO on the fix stage's routed database in the same sessions: the slow
-# corner's delays the clocks of the registers that miss the setup margin and repairs setup, the
-# fast corner's repairs hold (flow/skew.tcl); reports go to the reports' skew folder under the
-# fix stage's names.
-$(STAMPS)/skew: FORCE $(BUILD)/5_1_fix.odb
-	$(call stamp,$(BUILD)/5_1_fix.odb flow/skew.tcl flow/capture_skew.tcl flow/fix_extract.tcl flow/local_edits.tcl flow/fix_route.tcl flow/route_local.sh flow/fix_report.tcl flow/route_changes.tcl flow/clock_skew.tcl flow/reroute.tcl flow/antenna_buffers.tcl flow/sram_antennas.tcl flow/route_layers.tcl $(LATE_INPUTS),$(PHYSICAL_SETTINGS) $(FIX_CORNERS))
-
-$(BUILD)/5_2_skew.odb: $(STAMPS)/skew
-	@mkdir -p $(LOGS) $(REPORTS)/skew
-	cp -f $(BUILD)/5_1_fix.odb $@.tmp
-	for corner in $(FIX_CORNERS); do \
-	  STAGE=skew FLOW_CORNER=$$corner STAGE_INPUT=$@.tmp STAGE_SDC= CLOCKED_SDC=$(FLOW_SDC) REPORT_DIR=$(REPORTS)/skew \
-	  STAGE_SCRIPTS=flow/skew.tcl STAGE_OUTPUT=$@.$$corner.edited $(OPENROAD) flow/lib/stage.tcl 2>&1 | tee $(LOGS)/skew_$$corner.log; \
-	  FLOW_CORNER=$$corner OPENROAD="$(OPENROAD)" flow/route_local.sh $@.$$corner.edited $@.$$corner.routed $@.$$corner \
-	    $(REPORTS)/skew/fix_$${corner}_drc.rpt $(LOGS)/skew_route_$$corner; \
-	  STAGE=fix_report FLOW_CORNER=$$corner STAGE_INPUT=$@.$$corner.routed STAGE_SDC= CLOCKED_SDC=$(FLOW_SDC) REPORT_DIR=$(REPORTS)/skew \
-	  STAGE_SCRIPTS=flow/fix_report.tcl STAGE_OUTPUT= FIX_DRC=$(REPORTS)/skew/fix_$${corner}_drc.rpt FIX_SPEF=$@.$$corner.spef \
-	  $(OPENROAD) flow/lib/stage.tcl 2>&1 | tee $(LOGS)/skew_report_$$corner.log; \
-	  mv -f $@.$$corner.routed $@.tmp; rm -f $@.$$corner.edited; \
-	done
-	mv -f $@.tmp $@
-
-$(STAMPS)/final: FORCE $(BUILD)/5_2_skew.odb
-	$(call stamp,$(BUILD)/5_2_skew.odb flow/final.tcl $(LATE_INPUTS),$(PHYSICAL_SETTINGS))
+$(STAMPS)/final: FORCE $(BUILD)/5_1_fix.odb
+	$(call stamp,$(BUILD)/5_1_fix.odb flow/final.tcl $(LATE_INPUTS),$(PHYSICAL_SETTINGS))
 
 # The final stage writes its database itself, ahead of extraction, and final.def and final.v
 # beside it.
 $(BUILD)/final.odb: $(STAMPS)/final
 	@mkdir -p $(LOGS) $(REPORTS)
-	STAGE=final STAGE_INPUT=$(BUILD)/5_2_skew.odb STAGE_SDC= CLOCKED_SDC=$(FLOW_SDC) \
+	STAGE=final STAGE_INPUT=$(BUILD)/5_1_fix.odb STAGE_SDC= CLOCKED_SDC=$(FLOW_SDC) \
 	STAGE_SCRIPTS=flow/final.tcl STAGE_OUTPUT= FINAL_DB=$@.tmp $(OPENROAD) flow/lib/stage.tcl 2>&1 | tee $(LOGS)/final.log
 	mv -f $@.tmp $@
 
@@ -337,9 +301,7 @@ cts: $(BUILD)/3_cts.odb
 global-route: $(BUILD)/4_1_global_route.odb
 route: $(BUILD)/4_route.odb
 antennas: $(BUILD)/4_2_antennas.odb
-repair: $(BUILD)/5_repair.odb
 fix: $(BUILD)/5_1_fix.odb
-skew: $(BUILD)/5_2_skew.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 
 # HAND-OFF VIEWS

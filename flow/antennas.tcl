@@ -20,8 +20,8 @@ source flow/route_layers.tcl
 source flow/reroute.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Each round costs a routing pass of about an hour on the routed block (R13's database, trial
-# K1), so the stage only reports, and the post-route repair gives the gates over the ratio
-# larger ones within its own pass.
+# K1), so the stage only reports, and the fix stage gives the gates over the ratio diodes or
+# larger ones and routes only those nets.
 set antennas [antenna_rounds $report_dir/antennas_drc.rpt $report_dir/antennas.txt 0]
 
 # REPORTS

@@ -121,7 +121,7 @@ proc repair_clock_skew {clock corner skew_window {bypass 1}} {
 }
 
 # A new name for a delay buffer. The count starts above the highest one that the database
-# already holds, since the global-route stage and the post-route repair both add them.
+# already holds, since the tree, global-route and fix stages all add them.
 proc clock_skew_name {block} {
   if {![info exists ::clock_skew_count]} {
     set ::clock_skew_count 0

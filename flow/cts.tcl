@@ -312,7 +312,7 @@ report_clock_tree cts_tree
 
 # CAPTURE DELAYS
 # Registers that capture under the 0.25 ns margin get a clkbuf_2 ahead of their clock pin where
-# the paths that they launch allow, as the capture-skew stage does after routing
+# the paths that they launch allow, as the fix stage's slow session does after routing
 # (capture_delays in flow/capture_skew.tcl). On F22's placement of RTL 0790481 the 60 delays
 # went to the index groups' distance and drop registers, and trial T25 read -0.331 ns after the
 # tree stage's repair against -0.463 ns without them (F22), and -0.429 ns on 53 endpoints (TNS

@@ -6,14 +6,16 @@ source flow/sram_antennas.tcl
 source flow/route_layers.tcl
 source flow/route_changes.tcl
 source flow/clock_skew.tcl
+source flow/capture_skew.tcl
 source flow/local_edits.tcl
 source flow/fix_extract.tcl
 set block [ord::get_db_block]
 
 # POST-ROUTE FIX
-# The last repairs on the routed database, each a local edit that keeps every other wire: the
-# post-route repair routes the whole block again, and a full route lays new wires, so that the
-# skew that it balanced and the antenna gates that it added do not stay (trials R2 and E5). Here
+# The repairs on the route stage's routed database, each a local edit that keeps every other
+# wire: a full route lays new wires, so that the skew balanced before it and the antenna gates
+# added before it do not stay (trials R2 and E5), and a full route of the block takes over an
+# hour and a half at 8 threads on this design (F21's route stage, 5,361 s). Here
 # only the nets whose pins changed lose their wires, and detailed routing runs without a global
 # route, which keeps the routed nets (trial M1: 0.25% of the nets unrouted, the first iteration
 # 70% done in 41 s). An incremental global route is not used, since it took the wires off
@@ -363,7 +365,7 @@ proc clock_leaves_up {slew_limit skip} {
 }
 
 # EXTRACTED PARASITICS
-# As in the post-route repair: the placement estimate first, for the nets that the edits create.
+# The placement estimate first, for the nets that the edits create, which have no wires to extract.
 # The extraction takes the kit's rules for the corner (flow/fix_extract.tcl says why).
 estimate_parasitics -placement
 set spef [file dirname $::env(STAGE_OUTPUT)]/fix_$corner.spef
@@ -394,16 +396,23 @@ if {$corner eq $slow_corner} {
   puts $report "core_clk leaves delayed: $delayed"
   read_spef $spef
 
-  # Setup: sizing and pin swaps only, so that every change stays local. The margin is 0.25 ns on
-  # the kit's extraction: in F15 this repair reached +0.175 ns on the flow's extraction, which read
-  # 5_repair.odb 0.143 ns better than the kit's rules (-0.073 against -0.216 ns; the kit's value
-  # is S5's sign-off figure), so about +0.03 ns on the kit's; sign-off then read -0.106 ns on the
-  # routed result, a loss of about 0.14 ns from the estimate of the changed nets to their routes.
-  repair_timing -setup -setup_margin 0.25 -sequence sizeup,swap -skip_last_gasp
+  # Capture delays, then setup. The registers that still miss the 0.25 ns margin get a clock
+  # delay where the paths that they launch allow (capture_delays in flow/capture_skew.tcl), and
+  # the repair then sizes, swaps pins, removes and adds buffers and clones drivers. In trials
+  # T23 and T24 on F21's post-route repair database, sizing and swaps alone stopped at
+  # -0.133 ns, buffer and clone moves with the last gasp reached -0.072 ns, and 30 capture delays
+  # before the same repair took it to +0.120 ns, each on the kit's extraction. The margin is
+  # 0.25 ns on that extraction: sign-off read -0.106 ns on F15's routed result where this
+  # repair's estimate had been about +0.03 ns, and in F21 the routed result read 0.31 ns under
+  # the estimate.
+  puts $report "setup before the capture delays: [format %.3f [sta::worst_slack -max]] ns, [sta::endpoint_violation_count max] endpoints"
+  puts $report "capture delays: [capture_delays core_clk $corner 0.25 60]"
+  repair_timing -setup -setup_margin 0.25 -sequence unbuffer,sizeup,swap,buffer,clone
+  puts $report "setup after the repair, estimated: [format %.3f [sta::worst_slack -max]] ns, [sta::endpoint_violation_count max] endpoints"
 
   # Slew and capacitance, with scan_en and test_mode free, since the resizer leaves a net under
-  # a constant case alone. The post-route repair's own repair_design is followed by its full
-  # route, which lays new wires: on S5's final database 221 pins were over 0.75 ns at ss (the
+  # a constant case alone. A repair_design here adds more buffers than local routes take (below):
+  # on S5's final database 221 pins were over 0.75 ns at ss (the
   # SCE pins of a scan-enable branch, the test_mode port's net through three antenna buf_12 to
   # the reset bypass muxes at 1.66 to 2.14 ns, and others), and queue SRAM 0's dout1[5] was over
   # its capacitance limit at 34.9 fF. Here the new buffers' nets are routed locally and the
@@ -446,10 +455,15 @@ if {$corner eq $slow_corner} {
   # Far clock sinks join their new leaves (clock_leaves_split).
   puts $report "far clock sinks moved to another leaf: [clock_leaves_join $joins]"
 } else {
-  repair_timing -hold -hold_margin 0.02
+  # 0.05 ns: sign-off S8 read -0.005 ns at ff on the input axi_wdata[0] to the AXI slave's
+  # write-data register, where this session's own report after its route, at 0.02 ns, had read
+  # +0.023 ns.
+  puts $report "hold before: [format %.3f [sta::worst_slack -min]] ns"
+  repair_timing -hold -hold_margin 0.05
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 0.02
+  repair_timing -hold -hold_margin 0.05
   set_case_analysis 0 [get_ports scan_en]
+  puts $report "hold after, estimated: [format %.3f [sta::worst_slack -min]] ns"
 
   # A second round of diodes on the slow session's routed result, after the hold repair (the
   # diodes are odb edits). In F15 32 nets broke an antenna rule after the slow session's route,

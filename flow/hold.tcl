@@ -24,7 +24,7 @@ report_stage hold_${corner}_before
 
 # FUNCTIONAL PATHS
 # In run R7 the worst hold slack at ss was -0.049 ns on this estimate and -0.704 ns at sign-off,
-# so the post-route repair takes up the rest. The margin here keeps the estimate's misses from
+# so the fix stage's fast session takes up the rest. The margin here keeps the estimate's misses from
 # reaching detailed routing.
 repair_timing -hold -hold_margin 0.1
 

@@ -1,3 +1,8 @@
+# POST-ROUTE REPAIR, OUT OF THE FLOW
+# The Makefile no longer runs this stage: the fix stage works on the route stage's database,
+# since this stage's full route took 6,232 s in F21, and with it the flow took about ten hours
+# at 8 threads (F22's pace). It ran as `make repair`, between the antenna stage and the
+# fix stage, up to commit a6c1ee5.
 source $platform_dir/setRC.tcl
 source flow/reports.tcl
 set ::clock_tree_built 1

@@ -1,6 +1,7 @@
 # ROUTING A CHANGE ON A ROUTED DATABASE
 # Each ECO round edits a routed block and routes only what it changed (route_changes); the
-# post-route repair, whose change is larger, routes the whole block again (reroute_all): on
+# post-route repair (flow/repair.tcl, out of the flow), whose change was larger, routed the
+# whole block again (reroute_all): on
 # J3's database the repair's 1,680 changed instances, with 3,654 changed nets and 12,840 beside
 # them, rose from 112,196 to 195,758 violations at the fifth iteration (trial M5). Both take a
 # layout_snapshot (flow/lib/flow.tcl) before their edits and call these afterwards.

@@ -1,4 +1,7 @@
-# CAPTURE-SKEW STAGE
+# CAPTURE-SKEW STAGE, OUT OF THE FLOW
+# The Makefile no longer runs this stage: the fix stage's slow session makes the same capture
+# delays and setup repair, and its fast session repairs hold with the same 0.05 ns margin. It ran
+# as `make skew`, between the fix stage and the final stage, up to commit a6c1ee5.
 # A timing ECO on the fix stage's routed database, one corner a session as in the fix stage
 # (flow/fix.tcl): the slow corner's session delays the clocks of the registers that miss the
 # setup margin on the kit's extraction (capture_delays in flow/capture_skew.tcl says where) and
