@@ -220,7 +220,7 @@ $(BUILD)/4_1_global_route.odb: $(STAMPS)/global_route
 	mv -f $@.tmp $@
 
 $(STAMPS)/route: FORCE $(BUILD)/4_1_global_route.odb $(SRAM_LEFS)
-	$(call stamp,$(BUILD)/4_1_global_route.odb flow/route.tcl flow/clock_skew.tcl flow/sram_antennas.tcl flow/antenna_buffers.tcl flow/route_layers.tcl $(SRAM_LEFS) $(LATE_INPUTS),$(ROUTE_SETTINGS))
+	$(call stamp,$(BUILD)/4_1_global_route.odb flow/route.tcl flow/clock_skew.tcl flow/capture_skew.tcl flow/sram_antennas.tcl flow/antenna_buffers.tcl flow/route_layers.tcl $(SRAM_LEFS) $(LATE_INPUTS),$(ROUTE_SETTINGS))
 
 $(BUILD)/4_route.odb: $(STAMPS)/route
 	@mkdir -p $(LOGS) $(REPORTS)

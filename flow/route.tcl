@@ -51,6 +51,16 @@ report_stage route_repair
 # The slew repair put wire buffers into the merge loop, and on P14's global route setup fell from
 # -0.203 to -0.806 ns at u_merger.table_tail. Setup is repaired here with every hold cell held
 # as it is, since repair_timing would otherwise take out the hold sessions' cells.
+#
+# Capture delays come first, on this estimate (capture_delays in flow/capture_skew.tcl), for the
+# registers that still miss the 0.25 ns margin where the paths that they launch allow. The tree
+# stage made 60 on the placement's estimate, and in trial T25 the global-route stage then ended
+# at -0.429 ns on 53 endpoints, the route stage's repair at -0.404 ns on 39, worst on the index
+# groups' registers. The hold that the delays cost at ff is left to the fix stage's fast
+# session, which repairs hold on the extracted wires.
+source flow/clock_skew.tcl
+source flow/capture_skew.tcl
+puts "route: [capture_delays core_clk $slow_corner 0.25 60] capture delays"
 set hold_cells [get_cells -quiet hold*]
 if {[llength $hold_cells]} {
   set_dont_touch $hold_cells
