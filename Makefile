@@ -23,7 +23,7 @@ ENTRY_MODULES := drr_top drr_window_merger drr_page_index
 NUM_THREADS ?= 8
 # Detailed routing of the whole block is the flow's longest multi-threaded step and scales past
 # eight threads, so the route stage alone runs at ROUTE_THREADS.
-ROUTE_THREADS ?= 12
+ROUTE_THREADS ?= 14
 WINDOW_ENTRIES ?= 8
 PERIOD ?= 12.5
 # ABC maps for delay against this target without wires, and recovers area on every path that
