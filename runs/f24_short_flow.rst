@@ -1,0 +1,114 @@
+F24: the shortened flow on the mended RTL
+=========================================
+
+The machine was replaced before this run, and no database of F21 to F23 or of trial T25 was
+left. Run F24 builds every stage of the mended RTL (0790481) from an empty build folder with
+`make`, at NUM_THREADS=8 and ROUTE_THREADS=14, in the working tree of the commits named below,
+alone on the machine (15 cores, 47 GB) except for one CI run by hand during its placement.
+
+The flow had taken about ten hours at 8 threads (F22's pace), longer than a build on this
+machine can count on, so 2245c5c shortens it:
+
+- the fix stage works on the route stage's routed database, and the post-route repair (its full
+  route took 6,232 s in F21) leaves the make chain;
+- the fix stage's slow session makes the capture-skew stage's delays and setup repair (buffer
+  and clone moves besides sizing and swaps), its fast session repairs hold with the 0.05 ns
+  margin, and the capture-skew stage leaves the make chain;
+- the route stage and the fix stage's local routes run at 14 threads (e61ce80).
+
+037f918 adds capture delays on the global route's estimate in the route stage, ahead of its
+setup repair.
+
+Stages
+------
+
+Figures are the stages' own reports: setup at ss, hold at ff, on the placement estimate up to
+the tree, on the global route's estimate in the global-route and route stages, and on the kit's
+extraction in the fix stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - F24
+     - T25 / F22 (same placement)
+     - run time
+   * - synthesis
+     - 72,153 cells, 672,266 um2
+     - same
+     - about 1 minute
+   * - placement
+     - -0.175 ns, 11 endpoints (12.0 ns: -0.675 ns, 154), 52.0%
+     - same (F22)
+     - 2,925 s (F22 4,144 s)
+   * - tree, after its repair
+     - -0.331 ns, 26 endpoints, TNS -2.683 ns; hold -0.356 ns at ff; core_clk 0.442 ns
+     - same (T25)
+     - 1,330 s (F22 1,810 s)
+   * - global-route stage's end (ss session)
+     - -0.429 ns, 53 endpoints, TNS -10.010 ns; hold +0.309 ns at ss, +0.090 ns at ff;
+       core_clk 0.476 ns
+     - same (T25)
+     - 1,715 s, hold sessions included (F22 about 5,600 s)
+   * - route stage, after its setup repair
+     - 60 capture delays; -0.351 ns on 25 endpoints, TNS -4.255 ns; core_clk 0.495 ns
+     - -0.404 ns on 39 endpoints, TNS -7.31 ns (T25, without these delays)
+     -
+   * - route stage, detailed routing
+     - 0 markers after 14 iterations (93,052 after the first, then 68,751, 67,176, 18,382, 5,526,
+       2,272, 1,112, 685, 474, 395, 98, 7, 7, 0) in 50 minutes at 14 threads; 459 antenna nets
+     - T25: 0 markers after 19 iterations, 9,911 s beside two other runs; 446 antenna nets
+     - 3,873 s, the stage in all
+   * - antenna report
+     - 0 markers, 459 antenna nets
+     -
+     - 72 s
+   * - fix stage, slow session, edits
+     - before: -0.660 ns on 140 endpoints (TNS -24.88 ns), core_clk 0.688 ns on the kit's
+       extraction, 1,108 pins over their slew limit; 8 far clock leaves split or joined; on the
+       flow's extraction core_clk 3.935 to 4.713 ns (0.779 ns), 977 leaves delayed to 4.085 to
+       4.713 ns (0.628 ns); setup -0.622 ns on 175 endpoints before the capture delays, 60 capture
+       delays, then the repair to -0.362 ns on 18 endpoints (estimate); 133 drivers resized and
+       24 buffers for slew (1,088 pins to 440, estimate); 584 diodes and 46 larger gates for 476
+       antenna nets; 1,996 instances new, resized or moved, 2,965 nets and 303 reset nets to
+       route
+     - F21 (on the post-route repair's database): 250 leaves delayed, sizing and swaps to
+       -0.133 ns, 1,075 instances, 1,598 nets
+     - about 570 s
+   * - fix stage, slow session, local route
+     - 16,209 markers after the first iteration, then 4,038, 3,369, 1,225, 847, 685, 577, 524,
+       468, 411, 288, 270, 233, 223, 212, 200, 200, 364, 237, 210, 181, 156 after the 22nd, at
+       about 2 to 3 minutes an iteration
+     - F21: 0 markers, 5,542 s
+     - over an hour when recorded
+
+F24 had no final database when this was written.
+
+Reading of the fix stage's slow session
+---------------------------------------
+
+Read from the session's log and report. The route stage's 60 capture delays went mostly to the
+index groups' distance, drop and count registers, and three to crossbar lanes' ``remaining``
+registers, whose clocks the global route's estimate put at 4.130 to 4.238 ns at ss, under the
+latest register (4.492 ns). On the flow's extraction of the routed block core_clk read 3.935 to
+4.713 ns: the latest registers arrive about 0.22 ns later than on the estimate. The skew step
+keeps a 0.46 ns window that ends at the latest register, so it delayed 977 leaves (F21, without
+the route stage's delays: 250), and with the kit's extraction read again setup stood at
+-0.622 ns on 175 endpoints before the session's own capture delays. Its 60 capture delays and
+the repair with buffer and clone moves then stopped at -0.362 ns on 18 endpoints on the
+estimate, where T24's repair on F21's repaired database had reached +0.120 ns. Which registers
+arrive at 4.713 ns was not read; the figures above point at the capture delays, whose clkbuf_2
+the estimate puts at 0.2 ns, and the skew step's window that they widen. The 977 delays, 584
+diodes and 46 larger gates made 2,965 nets to route, twice F21's, and the route converges
+slowly.
+
+CI by hand
+----------
+
+``.ci/run`` in a clean clone of 2245c5c with an empty HOME and NUM_THREADS=4, beside F24's
+placement, from 06:38 to 07:14 (about 36 minutes): design, bench, coverage and mutants passed
+(the four known survivors), the pin file check passed and failed on its bad input, the flow
+through global placement with its checks, the early sign-off and the floorplan check passed, and
+the floorplan check failed on its bad input as it must. The log ends without an error; the
+exit status was not recorded.
+
