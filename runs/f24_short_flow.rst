@@ -87,20 +87,26 @@ F24 had no final database when this was written.
 Reading of the fix stage's slow session
 ---------------------------------------
 
-Read from the session's log and report. The route stage's 60 capture delays went mostly to the
-index groups' distance, drop and count registers, and three to crossbar lanes' ``remaining``
-registers, whose clocks the global route's estimate put at 4.130 to 4.238 ns at ss, under the
-latest register (4.492 ns). On the flow's extraction of the routed block core_clk read 3.935 to
-4.713 ns: the latest registers arrive about 0.22 ns later than on the estimate. The skew step
-keeps a 0.46 ns window that ends at the latest register, so it delayed 977 leaves (F21, without
-the route stage's delays: 250), and with the kit's extraction read again setup stood at
--0.622 ns on 175 endpoints before the session's own capture delays. Its 60 capture delays and
-the repair with buffer and clone moves then stopped at -0.362 ns on 18 endpoints on the
-estimate, where T24's repair on F21's repaired database had reached +0.120 ns. Which registers
-arrive at 4.713 ns was not read; the figures above point at the capture delays, whose clkbuf_2
-the estimate puts at 0.2 ns, and the skew step's window that they widen. The 977 delays, 584
-diodes and 46 larger gates made 2,965 nets to route, twice F21's, and the route converges
-slowly.
+Read from the session's log and report, and from a probe session (one thread, beside the
+route) that extracted the antenna stage's database with the flow's rules and listed core_clk's
+register clock arrivals at ss. On that extraction core_clk reads 3.935 to 4.713 ns, where the
+route stage's report on the global route's estimate read 3.997 to 4.492 ns. The latest
+registers are not the capture-delayed ones: they are index SRAM 2's port-0 capture registers
+(``u_index.port0_capture[2]``, leaves ``clknet_leaf_703`` to ``705``, 4.700 to 4.713 ns) and
+index groups 2 and 3's ``fetched`` and ``scan_row`` registers (leaves ``clknet_leaf_739`` and
+``725``, about 4.68 ns); 215 of 12,311 registers arrive after 4.5 ns. The earliest are the
+queue group 3 capture registers and crossbar port words (3.935 to 3.952 ns). The route
+stage's 60 capture delays went mostly to the index groups' distance, drop and count registers,
+and three to crossbar lanes' ``remaining`` registers, at 4.130 to 4.238 ns on the estimate.
+
+The skew step keeps a 0.46 ns window that ends at the latest register, so the late index
+leaves made it delay 977 leaves (F21: 250), and with the kit's extraction read again setup
+stood at -0.622 ns on 175 endpoints before the session's own capture delays. Its 60 capture
+delays and the repair with buffer and clone moves stopped at -0.362 ns on 18 endpoints on the
+estimate, where T24's repair on F21's post-route repair database had reached +0.120 ns. Why
+those index leaves come out about 0.2 ns later on the routed wires than on the estimate was not
+read. The 977 delays, 584 diodes and 46 larger gates made 2,965 nets to route, about twice
+F21's 1,598, and the route converges slowly.
 
 CI by hand
 ----------

@@ -86,12 +86,12 @@ makes (`flow/skew.tcl`). Both run as `make repair` and `make skew` at commit a6c
 
 - Setup and hold at sign-off of the current RTL, and with them the five mends in a signed-off
   layout (above).
-- The fix stage on the route stage's database churns. On the flow's extraction the capture
-  delays of the tree and route stages leave the latest core_clk register at 4.713 ns at ss,
-  where the global route's estimate read 4.492 ns, and the skew step, whose 0.46 ns window ends
-  at the latest register, delayed 977 leaves (F21: 250); its setup repair then stopped at
-  -0.362 ns on its estimate, and its 2,965 changed nets and 303 reset nets route slowly (F24).
-  Not yet corrected.
+- The fix stage on the route stage's database churns. On the flow's extraction of F24's route
+  core_clk's latest registers (index SRAM 2's port-0 capture registers and index groups 2 and
+  3's fetched and scan registers) arrive at 4.713 ns at ss, about 0.2 ns later than the global
+  route's estimate put them, and the skew step, whose 0.46 ns window ends at the latest
+  register, delayed 977 leaves (F21: 250); its setup repair then stopped at -0.362 ns on its
+  estimate, and its 2,965 changed nets and 303 reset nets route slowly. Not yet corrected.
 - Antennas, slew and capacitance stand open in `signoff/pending` with S8's figures (17 nets;
   109 pins at ss, 18 at tt, 4 at ff; 1 pin).
 - The record item: `runs/signoff.csv` holds R7's figures; the release run rewrites it.
