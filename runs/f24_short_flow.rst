@@ -95,7 +95,12 @@ registers are not the capture-delayed ones: they are index SRAM 2's port-0 captu
 (``u_index.port0_capture[2]``, leaves ``clknet_leaf_703`` to ``705``, 4.700 to 4.713 ns) and
 index groups 2 and 3's ``fetched`` and ``scan_row`` registers (leaves ``clknet_leaf_739`` and
 ``725``, about 4.68 ns); 215 of 12,311 registers arrive after 4.5 ns. The earliest are the
-queue group 3 capture registers and crossbar port words (3.935 to 3.952 ns). The route
+queue group 3 capture registers and crossbar port words (3.935 to 3.952 ns). A second probe
+session on the same database followed the late leaves up the tree: all four hang on one net,
+``clknet_6_34__leaf_core_clk_regs`` (15 pins), driven by a clkbuf_16 at (1,601.7, 639.2) um,
+and the two leaf drivers of SRAM 2's capture registers stand at y = 198.6 um, about 440 um
+south of it. That net's routed wire is the likely cause of the 0.2 ns; its extracted delay was
+not read. The route
 stage's 60 capture delays went mostly to the index groups' distance, drop and count registers,
 and three to crossbar lanes' ``remaining`` registers, at 4.130 to 4.238 ns on the estimate.
 
