@@ -76,13 +76,20 @@ extraction in the fix stage.
        -0.133 ns, 1,075 instances, 1,598 nets
      - about 570 s
    * - fix stage, slow session, local route
-     - 16,209 markers after the first iteration, then 4,038, 3,369, 1,225, 847, 685, 577, 524,
-       468, 411, 288, 270, 233, 223, 212, 200, 200, 364, 237, 210, 181, 156 after the 22nd, at
-       about 2 to 3 minutes an iteration
+     - first session: 16,209 markers after the first iteration, then 4,038, 3,369, 1,225, 847,
+       685, 577, 524, 468, 411, 288, 270, 233, 223, 212, 200, 200, 364, 237, 210, 181, 156, 156,
+       142, 135, 393, 193, 166, 160, 145, 76 after the 31st; the router then stopped with signal
+       11 (in ``FlexDRWorker::main``) in its 32nd iteration, as in F19 and F20, and
+       ``flow/route_local.sh`` started a second session from the edited database capped at 30
+       iterations, which repeats the first one's work
      - F21: 0 markers, 5,542 s
-     - over an hour when recorded
+     - first session 09:27 to 10:53 (about 5,200 s)
 
-F24 had no final database when this was written.
+The second route session ran when this was written, at the pace of the first, so it could not
+end, and the fast session, the final stage and a sign-off could not follow, before the run's
+time on this machine ran out. F24 has no final database, no extracted figure after the fix
+stage's edits and no sign-off. Whether 14 threads make the crash likelier than 8 was not
+tested: F19 and F20 crashed at 8.
 
 Reading of the fix stage's slow session
 ---------------------------------------

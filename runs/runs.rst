@@ -1180,7 +1180,7 @@ not reach that figure.
      - ``f21_mended_rtl.rst``
    * - F24
      - 0790481, the working tree of 2245c5c to e61ce80 from an empty build folder, 8 threads and 14 for routing
-     - fix stage's slow session, in its local route when recorded; route stage 0 markers after 14 iterations, setup -0.351 ns on 25 endpoints on the global route's estimate; fix stage's edits -0.660 to -0.362 ns on the kit's extraction (estimate)
+     - fix stage's slow session: its local route stood at 76 markers after 31 iterations when the router stopped with signal 11, and the retry was still routing when the run's time ran out; no final database or sign-off; route stage 0 markers after 14 iterations, setup -0.351 ns on 25 endpoints on the global route's estimate; fix stage's edits -0.660 to -0.362 ns on the kit's extraction (estimate)
      - -0.351
      - -4.255
      - 154 at placement

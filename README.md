@@ -61,7 +61,7 @@ at commit d097061, of the RTL before the mends (665dc03), and it holds the five 
 they stay open in a layout until a sign-off of the current RTL meets setup and hold. Sign-off S8
 read run F21's final database of the current RTL (d57900d): setup -0.438 ns on 47 endpoints at
 ss, hold -0.0047 ns at ff on `axi_wdata[0]`; it was cut short when the machine was replaced,
-and F21's databases were lost. Run F24 built the current RTL with the flow of 2245c5c to e61ce80 (below) from an empty build folder, at 8 threads and 14 for routing (`runs/f24_short_flow.rst`). Its stages up to the global route repeat T25's figures; the route stage's capture delays took its setup repair to -0.351 ns on 25 endpoints (T25 -0.404 ns on 39), and detailed routing reached 0 markers in 14 iterations and 50 minutes. On the kit's extraction of that route the fix stage read -0.660 ns on 140 endpoints, and its edits reached -0.362 ns on 18 on their estimate; when this was written its local route stood at 156 markers after 23 iterations, and F24 has no final database or sign-off.
+and F21's databases were lost. Run F24 built the current RTL with the flow of 2245c5c to e61ce80 (below) from an empty build folder, at 8 threads and 14 for routing (`runs/f24_short_flow.rst`). Its stages up to the global route repeat T25's figures; the route stage's capture delays took its setup repair to -0.351 ns on 25 endpoints (T25 -0.404 ns on 39), and detailed routing reached 0 markers in 14 iterations and 50 minutes. On the kit's extraction of that route the fix stage read -0.660 ns on 140 endpoints, and its edits reached only -0.362 ns on 18 on their estimate. Their local route stood at 76 markers after 31 iterations when the router stopped with signal 11, and the retry started that route again, so F24 reached no final database and no sign-off.
 
 ### The flow
 
@@ -75,7 +75,7 @@ stage's routed database, one corner a session on the kit's extraction, and route
 that it changed: its slow session splits far clock leaves, delays core_clk's early leaves, makes
 capture delays, repairs setup (sizing, pin swaps, buffers, clones), repairs slew net by net,
 moves slow clock leaves to met3 and met4 and puts diodes or larger gates at antenna sinks; its
-fast session repairs hold with a 0.05 ns margin and adds diodes. In F24 (NUM_THREADS=8, ROUTE_THREADS=14, alone on the machine but for one CI run during its placement) synthesis took about a minute, placement 2,925 s, the tree 1,330 s, the global-route stage 1,715 s with its hold sessions, the route stage 3,873 s (detailed routing 50 minutes), the antenna report 72 s and the fix stage's slow edits about 570 s; its local route had run over an hour when this was written.
+fast session repairs hold with a 0.05 ns margin and adds diodes. In F24 (NUM_THREADS=8, ROUTE_THREADS=14, alone on the machine but for one CI run during its placement) synthesis took about a minute, placement 2,925 s, the tree 1,330 s, the global-route stage 1,715 s with its hold sessions, the route stage 3,873 s (detailed routing 50 minutes), the antenna report 72 s, the fix stage's slow edits about 570 s and the first session of their local route about 5,200 s, ending in the router's crash.
 
 Two stages left the make chain at 2245c5c, when the whole flow took about ten hours at 8 threads
 on this machine (F22's pace): the post-route repair, whose full route of the block took 6,232 s
@@ -91,7 +91,12 @@ makes (`flow/skew.tcl`). Both run as `make repair` and `make skew` at commit a6c
   3's fetched and scan registers) arrive at 4.713 ns at ss, about 0.2 ns later than the global
   route's estimate put them, and the skew step, whose 0.46 ns window ends at the latest
   register, delayed 977 leaves (F21: 250); its setup repair then stopped at -0.362 ns on its
-  estimate, and its 2,965 changed nets and 303 reset nets route slowly. Not yet corrected.
+  estimate, and its 2,965 changed nets and 303 reset nets route slowly. All the late leaves hang on one
+  tree net (`clknet_6_34__leaf_core_clk_regs`), whose driver stands about 440 um from SRAM 2's
+  capture leaves. Not yet corrected.
+- The router stops with signal 11 in long local routes (F19, F20, F24's fix stage); the retry
+  starts the route again and caps it one iteration short, which costs the whole route's time
+  again.
 - Antennas, slew and capacitance stand open in `signoff/pending` with S8's figures (17 nets;
   109 pins at ss, 18 at tt, 4 at ff; 1 pin).
 - The record item: `runs/signoff.csv` holds R7's figures; the release run rewrites it.
