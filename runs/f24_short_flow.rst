@@ -87,7 +87,7 @@ extraction in the fix stage.
 
 The second route session ran when this was written, at the pace of the first, so it could not
 end, and the fast session, the final stage and a sign-off could not follow, before the run's
-time on this machine ran out. F24 has no final database, no extracted figure after the fix
+time on this machine ran out, and F24 was stopped in that session at 11:10. F24 has no final database, no extracted figure after the fix
 stage's edits and no sign-off. Whether 14 threads make the crash likelier than 8 was not
 tested: F19 and F20 crashed at 8.
 
