@@ -391,8 +391,23 @@ if {$corner eq $slow_corner} {
   lassign [clock_leaves_split 0.18 200 32] split joins
   puts $report "clock leaves split at far sinks, or joined by them: [llength $split]"
 
-  # Skew: delays only, in one round, with the post-route repair's window.
-  lassign [repair_clock_skew core_clk $corner 0.46 0] bypassed delayed
+  # Skew: delays only, in one round, with the post-route repair's 0.46 ns window, which here ends
+  # at the 98th percentile of core_clk's register arrivals rather than at the latest register.
+  # In run F24 the latest 215 of 12,311 registers (1.7%) hung on one tree branch that arrived
+  # about 0.2 ns later on the routed wires than on the global route's estimate (index SRAM 2's
+  # port-0 capture registers and index groups 2 and 3's fetched and scan registers, 4.68 to
+  # 4.713 ns at ss on the flow's extraction); a window ending at them delayed 977 leaves, and the
+  # 2,965 nets to route that followed did not converge in the session's local route (76 markers
+  # after 31 iterations). The registers after the window's end keep their arrival, and the
+  # capture delays and setup repair below see it.
+  set arrivals [lsort -real [lmap {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] \
+    {expr {[dict get $corners $corner] * 1e9}}]]
+  set skew_end [lindex $arrivals [expr {int(0.98 * ([llength $arrivals] - 1))}]]
+  set skew_latest [lindex $arrivals end]
+  puts $report [format "core_clk registers at %s: %d, %.3f to %.3f ns, 98th percentile %.3f ns, %d after it" $corner \
+    [llength $arrivals] [lindex $arrivals 0] $skew_latest $skew_end \
+    [llength [lmap a $arrivals {if {$a > $skew_end} {set a} else continue}]]]
+  lassign [repair_clock_skew core_clk $corner [expr {0.46 + $skew_latest - $skew_end}] 0] bypassed delayed
   puts $report "core_clk leaves delayed: $delayed"
   read_spef $spef
 

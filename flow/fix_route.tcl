@@ -44,7 +44,7 @@ puts "fix route: [llength $named] nets named by earlier attempts lose their wire
 file delete $drc_report
 utl::teeStringBegin
 set start [clock seconds]
-set iterations [expr {[info exists ::env(FIX_ROUTE_ITERATIONS)] ? $::env(FIX_ROUTE_ITERATIONS) : 40}]
+set iterations [expr {[info exists ::env(FIX_ROUTE_ITERATIONS)] ? $::env(FIX_ROUTE_ITERATIONS) : 20}]
 set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $iterations} message]
 set log [utl::teeStringEnd]
 if {$failed} {

@@ -11,6 +11,11 @@
 # the same input whose router stops one iteration before the one that crashed, so that the
 # session after it starts from that result with every wire kept. FLOW_CORNER and OPENROAD come
 # from the caller.
+#
+# A session stops after 20 iterations (FIX_ROUTE_ITERATIONS), so that its result is kept for the
+# next session every 20 iterations: in run F24 the slow session's route stood at 76 markers after
+# 31 iterations (about 86 minutes) when the router crashed in its 32nd, and with 40-iteration
+# sessions the retry had to route all 31 again from the edited database.
 set -eu -o pipefail
 
 edited=$1
@@ -22,7 +27,7 @@ openroad=${OPENROAD:-openroad -no_init -no_splash -exit}
 
 rm -f "$work.nets" "$work.markers" "$routed" "$work".partial*
 input=$edited
-iterations=${FIX_ROUTE_ITERATIONS:-40}
+iterations=${FIX_ROUTE_ITERATIONS:-20}
 for attempt in 1 2 3 4 5 6; do
   status=0
   last=
@@ -32,7 +37,7 @@ for attempt in 1 2 3 4 5 6; do
   FIX_ROUTE_INPUT=$input FIX_ROUTE_NETS=$work.nets FIX_ROUTE_MARKERS=$work.markers FIX_ROUTE_OUTPUT=$routed \
   FIX_ROUTE_PARTIAL=$work.partial$attempt FIX_DRC=$drc_report FIX_ROUTE_LAST=$last FIX_ROUTE_ITERATIONS=$iterations \
     $openroad flow/fix_route.tcl 2>&1 | tee "${log_prefix}_$attempt.log" || status=$?
-  iterations=${FIX_ROUTE_ITERATIONS:-40}
+  iterations=${FIX_ROUTE_ITERATIONS:-20}
   if [ $status -eq 0 ]; then
     break
   fi

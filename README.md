@@ -237,7 +237,7 @@ the sky130hd platform files of OpenROAD-flow-scripts in `$FLOW_HOME`, and the si
 | `make signoff-eco` | the ECO database, its hand-off views, `signoff run signoff/drr_eco.toml`, the change budget and the scan and clock checks on it |
 | `make views`, `make eco-views` | hand-off views of the base and the ECO revision: GDS, LEF, netlist, Liberty and SPEF at ss, tt and ff, SDC for each mode |
 | `make eco-budget-bad` | the change budget check on a database with 3% of its cells resized, which must fail |
-| `make global-route`, `make route`, `make antennas`, `make fix`, `make final` | global routing with hold repaired one corner at a time; capture delays, larger gates at antenna sinks with a fresh global route, slew and setup repair, jumpers and detailed routing; an antenna report on the routed database; the fix stage on the route stage's database, whose edits (skew and capture delays, setup repair, slew, clock leaves on met3 and met4, antenna diodes and gates, hold) route only the changed nets, in route sessions of their own with the router capped at 40 iterations; fill, the final database, DEF, netlist and GDS |
+| `make global-route`, `make route`, `make antennas`, `make fix`, `make final` | global routing with hold repaired one corner at a time; capture delays, larger gates at antenna sinks with a fresh global route, slew and setup repair, jumpers and detailed routing; an antenna report on the routed database; the fix stage on the route stage's database, whose edits (skew and capture delays, setup repair, slew, clock leaves on met3 and met4, antenna diodes and gates, hold) route only the changed nets, in route sessions of their own with the router capped at 20 iterations a session; fill, the final database, DEF, netlist and GDS |
 | `make eco-set` | the endpoints that would fail at 12.0 ns on sign-off's slow-corner parasitics, and the instances on their paths against 2% |
 | `make picture` | `runs/layout.png` from the final database |
 | `make picture-merger` | the merge loop's and the page index's registers over the macros, from the placed database |
