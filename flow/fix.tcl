@@ -421,7 +421,13 @@ if {$corner eq $slow_corner} {
   # repair's estimate had been about +0.03 ns, and in F21 the routed result read 0.31 ns under
   # the estimate.
   puts $report "setup before the capture delays: [format %.3f [sta::worst_slack -max]] ns, [sta::endpoint_violation_count max] endpoints"
-  puts $report "capture delays: [capture_delays core_clk $corner 0.25 60]"
+  # Two rounds of up to 80: in F24 one round of 60 reached its cap with 175 endpoints under the
+  # margin, where the worst missed it by 0.87 ns, more than one delay's 0.2 ns. A register that
+  # still misses the margin after the first round can get a second delay ahead of the first,
+  # under the same tests on the paths that it launches and on the clock's latest register.
+  puts $report "capture delays, first round: [capture_delays core_clk $corner 0.25 80]"
+  puts $report "setup after it, estimated: [format %.3f [sta::worst_slack -max]] ns, [sta::endpoint_violation_count max] endpoints"
+  puts $report "capture delays, second round: [capture_delays core_clk $corner 0.25 80]"
   repair_timing -setup -setup_margin 0.25 -sequence unbuffer,sizeup,swap,buffer,clone
   puts $report "setup after the repair, estimated: [format %.3f [sta::worst_slack -max]] ns, [sta::endpoint_violation_count max] endpoints"
 
