@@ -1189,3 +1189,25 @@ not reach that figure.
      - 0 (route stage)
      - 72,153
      - ``f24_short_flow.rst``
+   * - T26
+     - 0790481, the fix stage's new skew and capture code of 8b4c945 and 654cf5c on a copy of F25's tree database, placement estimate, one thread
+     - a trial of the code only: the 98th percentile at 4.469 ns, no leaf delayed, 100 capture delays in two rounds; the worst endpoints got none, since a delay would pass the clock's latest register
+     - -0.331
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``f25_rebuild.rst``
+   * - F25
+     - 0790481, 3662eb3 to the antenna report, fix stage of 654cf5c, from an empty build folder, 8 threads and 14 for routing
+     - fix stage's slow session, its local route unfinished when the session's time ran out; no final database or sign-off; stages to the route stage equal to F24's; the fix stage's edits -0.660 to -0.115 ns on 4 endpoints on the kit's extraction (estimate), 106 skew delays, 1,666 nets to route
+     - -0.351
+     - -4.255
+     - 154 at placement
+     - +0.090
+     - 
+     - 0 (route stage)
+     - 72,153
+     - ``f25_rebuild.rst``

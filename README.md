@@ -22,9 +22,9 @@ to its end, on run F16's final database at commit d097061. Earlier runs' figures
 
 | target | specification | base revision, 12.5 ns | ECO revision, 12.0 ns |
 |---|---|---|---|
-| setup at ss | met | current RTL: no sign-off yet. F24 (2245c5c to e61ce80): -0.351 ns on 25 endpoints after the route stage's repair on the global route's estimate; on the kit's extraction of the routed block -0.660 ns on 140 endpoints, and -0.362 ns on 18 on the fix stage's estimate after its edits, before their route. S8 (F21, d57900d): -0.438 ns on 47 endpoints. RTL before: met, +0.048 ns (S7) | not started. S7 at 12.0 ns (`make eco-set`): -0.452 ns, 259 endpoints, 1,944 instances on their worst paths against a budget of 1,906 |
+| setup at ss | met | current RTL: no sign-off yet. F25 (fix stage of 654cf5c): -0.660 ns on 132 endpoints on the kit's extraction of the routed block, -0.115 ns on 4 on the fix stage's estimate after its 106 skew delays, 160 capture delays and repair, before their route. F24 (2245c5c to e61ce80): -0.351 ns on 25 endpoints after the route stage's repair on the global route's estimate; on the kit's extraction of the routed block -0.660 ns on 140 endpoints, and -0.362 ns on 18 on the fix stage's estimate after its edits, before their route. S8 (F21, d57900d): -0.438 ns on 47 endpoints. RTL before: met, +0.048 ns (S7) | not started. S7 at 12.0 ns (`make eco-set`): -0.452 ns, 259 endpoints, 1,944 instances on their worst paths against a budget of 1,906 |
 | hold, every corner | 0.05 ns uncertainty | current RTL: no sign-off yet. S8 (F21, d57900d): -0.0047 ns at ff on 1 endpoint, `axi_wdata[0]` to the AXI slave's write-data register; the fix stage now repairs hold at ff with a 0.05 ns margin (unrouted in F24). RTL before: +0.051 ns worst (ff), met in every mode and corner (S7) | not started |
-| core_clk skew | at most 0.50 ns at ss (plan) | current RTL: not measured by the clock check. F24's fix stage on the flow's extraction: 0.779 ns at ss before its skew step, 0.628 ns after it (estimate, before the route). RTL before: the project's clock check passes in both modes at ss and ff on the flow's extraction, core_clk 0.469 ns, axi_clk 0.303 ns (F16's final database); sign-off's figure on the kit's extraction 0.549 ns (S7) | frozen with the base |
+| core_clk skew | at most 0.50 ns at ss (plan) | current RTL: not measured by the clock check. F25's fix stage on the flow's extraction: 0.779 ns at ss before its skew step, 0.756 ns after it (estimate, before the route; the window leaves out the latest 2%, one late tree branch). F24's: 0.779 ns before, 0.628 ns after. RTL before: the project's clock check passes in both modes at ss and ff on the flow's extraction, core_clk 0.469 ns, axi_clk 0.303 ns (F16's final database); sign-off's figure on the kit's extraction 0.549 ns (S7) | frozen with the base |
 | clock tree, sign-off | clock-pin slew 150 ps at tt, port registers within 0.5 ns | current RTL: no sign-off yet. RTL before: no pin over 150 ps, port registers within 0.374 ns (S7) | frozen with the base |
 | link rate, sustained | 1000 words per 1000 cycles | 1000 (sign-off bench `workload`, `make test` on 85d19cd, RTL 0790481) | same RTL |
 | fragment latency | at most 6 cycles | 5 (sign-off bench `latency`, 85d19cd) | same RTL |
@@ -61,7 +61,7 @@ at commit d097061, of the RTL before the mends (665dc03), and it holds the five 
 they stay open in a layout until a sign-off of the current RTL meets setup and hold. Sign-off S8
 read run F21's final database of the current RTL (d57900d): setup -0.438 ns on 47 endpoints at
 ss, hold -0.0047 ns at ff on `axi_wdata[0]`; it was cut short when the machine was replaced,
-and F21's databases were lost. Run F24 built the current RTL with the flow of 2245c5c to e61ce80 (below) from an empty build folder, at 8 threads and 14 for routing (`runs/f24_short_flow.rst`). Its stages up to the global route repeat T25's figures; the route stage's capture delays took its setup repair to -0.351 ns on 25 endpoints (T25 -0.404 ns on 39), and detailed routing reached 0 markers in 14 iterations and 50 minutes. On the kit's extraction of that route the fix stage read -0.660 ns on 140 endpoints, and its edits reached only -0.362 ns on 18 on their estimate. Their local route stood at 76 markers after 31 iterations when the router stopped with signal 11, and the retry started that route again, so F24 reached no final database and no sign-off.
+and F21's databases were lost. Run F24 built the current RTL with the flow of 2245c5c to e61ce80 (below) from an empty build folder, at 8 threads and 14 for routing (`runs/f24_short_flow.rst`). Its stages up to the global route repeat T25's figures; the route stage's capture delays took its setup repair to -0.351 ns on 25 endpoints (T25 -0.404 ns on 39), and detailed routing reached 0 markers in 14 iterations and 50 minutes. On the kit's extraction of that route the fix stage read -0.660 ns on 140 endpoints, and its edits reached only -0.362 ns on 18 on their estimate. Their local route stood at 76 markers after 31 iterations when the router stopped with signal 11, and the retry started that route again, so F24 reached no final database and no sign-off. Run F25 built the same RTL again from an empty build folder (the machine had been replaced) with the flow of 3662eb3 up to the antenna report and the fix stage of 8b4c945 and 654cf5c (`runs/f25_rebuild.rst`). Every stage up to the route stage repeated F24's figures, at about 1.5 to 2 times F24's run times on this machine. With the skew step's window ending at the 98th percentile of core_clk's registers and capture delays in two rounds, the fix stage's slow session delayed 106 leaves instead of 977, its setup repair reached -0.115 ns on 4 endpoints on its estimate (F24 -0.362 ns on 18), and it left 1,666 nets and 303 reset nets to route (F24 2,965). Its local route stood at 269 markers after 11 iterations (F24: 288) when the session's time ran out, and F25 was stopped there, with no final database and no sign-off.
 
 ### The flow
 
@@ -72,10 +72,12 @@ report, the fix stage and the final stage (fill, GDS). Capture delays, a clkbuf_
 clock pin of a register that misses the 0.25 ns setup margin where the paths it launches allow,
 go in at the tree stage, the route stage and the fix stage. The fix stage works on the route
 stage's routed database, one corner a session on the kit's extraction, and routes only the nets
-that it changed: its slow session splits far clock leaves, delays core_clk's early leaves, makes
-capture delays, repairs setup (sizing, pin swaps, buffers, clones), repairs slew net by net,
+that it changed: its slow session splits far clock leaves, delays core_clk's early leaves (a 0.46 ns window
+that ends at the 98th percentile of the clock's register arrivals), makes capture delays in two
+rounds of up to 80, repairs setup (sizing, pin swaps, buffers, clones), repairs slew net by net,
 moves slow clock leaves to met3 and met4 and puts diodes or larger gates at antenna sinks; its
-fast session repairs hold with a 0.05 ns margin and adds diodes. In F24 (NUM_THREADS=8, ROUTE_THREADS=14, alone on the machine but for one CI run during its placement) synthesis took about a minute, placement 2,925 s, the tree 1,330 s, the global-route stage 1,715 s with its hold sessions, the route stage 3,873 s (detailed routing 50 minutes), the antenna report 72 s, the fix stage's slow edits about 570 s and the first session of their local route about 5,200 s, ending in the router's crash.
+fast session repairs hold with a 0.05 ns margin and adds diodes. Each local route runs in
+sessions of up to 20 iterations, and each session's result is kept for the next. In F24 (NUM_THREADS=8, ROUTE_THREADS=14, alone on the machine but for one CI run during its placement) synthesis took about a minute, placement 2,925 s, the tree 1,330 s, the global-route stage 1,715 s with its hold sessions, the route stage 3,873 s (detailed routing 50 minutes), the antenna report 72 s, the fix stage's slow edits about 570 s and the first session of their local route about 5,200 s, ending in the router's crash. In F25, on a machine of the same size with 2.00 GHz cores, placement took 4,262 s, the tree about 1,730 s, the global-route stage about 3,080 s, the route stage 7,928 s, the antenna report 111 s and the fix stage's slow edits about 550 s: the stages before the fix stage took about 4 h 50 min.
 
 Two stages left the make chain at 2245c5c, when the whole flow took about ten hours at 8 threads
 on this machine (F22's pace): the post-route repair, whose full route of the block took 6,232 s
@@ -86,17 +88,25 @@ makes (`flow/skew.tcl`). Both run as `make repair` and `make skew` at commit a6c
 
 - Setup and hold at sign-off of the current RTL, and with them the five mends in a signed-off
   layout (above).
-- The fix stage on the route stage's database churns. On the flow's extraction of F24's route
-  core_clk's latest registers (index SRAM 2's port-0 capture registers and index groups 2 and
-  3's fetched and scan registers) arrive at 4.713 ns at ss, about 0.2 ns later than the global
-  route's estimate put them, and the skew step, whose 0.46 ns window ends at the latest
-  register, delayed 977 leaves (F21: 250); its setup repair then stopped at -0.362 ns on its
-  estimate, and its 2,965 changed nets and 303 reset nets route slowly. All the late leaves hang on one
-  tree net (`clknet_6_34__leaf_core_clk_regs`), whose driver stands about 440 um from SRAM 2's
-  capture leaves. Not yet corrected.
-- The router stops with signal 11 in long local routes (F19, F20, F24's fix stage); the retry
-  starts the route again and caps it one iteration short, which costs the whole route's time
-  again.
+- The late core_clk branch. On F25's routed database (flow's extraction, ss), the tree net
+  `clknet_6_34__leaf_core_clk_regs` carries 0.522 pF behind its clkbuf_16 (slew 0.784 ns,
+  0.801 ns through that buffer against 0.549 ns through the one above it): 14 leaf drivers, a
+  clkinv_16 load that the tree builder added, and global-route guides of 1,371 um on met3 and
+  820 um on met4, since three of its leaf drivers (index SRAM 2's port-0 capture registers)
+  stand about 440 um south of it. Its 247 registers arrive at up to 4.713 ns, where the 98th
+  percentile of core_clk's registers is 4.490 ns; the estimate of the global route put them at
+  4.492 ns at most. The fix stage's skew window now leaves them out, so core_clk's skew after
+  the skew step is 0.756 ns on that extraction (F25), over the plan's 0.50 ns and the project's
+  clock check. The tree stage does not yet split that net.
+- In trial T26 (F25's tree database, placement estimate) the capture delays left the worst
+  endpoints (index groups' `dropped` and `check_distance` registers, launch slack 6 to 8 ns)
+  because a 0.2 ns delay would put their clock after the clock's latest register.
+- The flow from an empty build folder to the fix stage's local route takes about 5 hours on this
+  machine (F25), so a build, its fix stage, the final stage and a sign-off do not fit in one
+  working session here.
+- The router stops with signal 11 in long local routes (F19, F20, F24's fix stage). Local-route
+  sessions now stop every 20 iterations (8b4c945), so a crash costs at most one session; no
+  crash has been met since, and the retry after one is not yet seen to run.
 - Antennas, slew and capacitance stand open in `signoff/pending` with S8's figures (17 nets;
   109 pins at ss, 18 at tt, 4 at ff; 1 pin).
 - The record item: `runs/signoff.csv` holds R7's figures; the release run rewrites it.
